@@ -101,21 +101,60 @@ set groups [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "xtc_group" ? [$inst getName] : [continue]}}]]
 set group_chains [expr {[llength $groups] ? $chains / [llength $groups] : 0}]
 
+# At the top, each partition's column holds two chains: chain 2g takes the
+# south band under partition g (and, for g = 0, the west block) and passes
+# through the partition's chain 0 where the serpentine reaches its scan pins;
+# chain 2g+1 enters the partition's chain 1 first and then takes the north
+# band above it, east to west. A chain so crosses a partition at most once;
+# cut from one serpentine across the whole die, the chains crossed the
+# partitions north to south in every 50 um stripe (107 nets in t-cts-8).
+if {$group_chains} {
+    set columns {}
+    foreach name $groups {
+        set box [[$block findInst $name] getBBox]
+        lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    for {set chain 0} {$chain < $chains} {incr chain} { set shares($chain) {} }
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column 0
+        for {set g 1} {$g < [llength $columns]} {incr g} {
+            if {$x >= [lindex $columns $g 0]} { set column $g }
+        }
+        lassign [lindex $columns $column] x0 y0 x1 y1
+        set north [expr {$y > $y1 || ($y >= $y0 && $x > [lindex $columns 0 0] && $y - $y0 > $y1 - $y)}]
+        lappend shares([expr {$column * $group_chains + $north}]) $inst
+    }
+    for {set chain 1} {$chain < $chains} {incr chain 2} {
+        set shares($chain) [lreverse $shares($chain)]
+    }
+} else {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set shares($chain) [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set share [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set share $shares($chain)
     set count [llength $share]
     set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
 
-    # At the top, chain 2g+i runs through chain i of partition g between
-    # the two halves of its share of the top's flops.
+    # At the top, chain 2g+i runs through chain i of partition g: chain 0 of
+    # the partition where its south band's serpentine passes the partition's
+    # scan pins, chain 1 ahead of the north band's flops.
     if {$group_chains} {
-        set half  [expr {$count / 2}]
         set group [$block findInst [lindex $groups [expr {$chain / $group_chains}]]]
         set inner [expr {$chain % $group_chains}]
-        set net   [stitch [lrange $share 0 [expr {$half - 1}]] $net]
-        hook [$group findITerm "scan_in\[$inner\]"] $net
+        set pin   [$group findITerm "scan_in\[$inner\]"]
+        set split 0
+        if {$inner == 0} {
+            set pin_x [expr {[lindex [$group getLocation] 0] + [[[$pin getMTerm] getBBox] xMin]}]
+            while {$split < $count && [lindex [[lindex $share $split] getLocation] 0] < $pin_x} { incr split }
+        }
+        set net   [stitch [lrange $share 0 [expr {$split - 1}]] $net]
+        hook $pin $net
         set net   [output_net [$group findITerm "scan_out\[$inner\]"] "scan_[$group getName]_$inner"]
-        set share [lrange $share $half end]
+        set share [lrange $share $split end]
     }
 
     # A synchronizer's first stage never ends a chain, because its output
