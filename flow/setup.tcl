@@ -103,14 +103,26 @@ proc write_corner_spefs {prefix} {
 # is derated least, since the supply via stacks under the TopMetal1 straps
 # already take part of it, and at 0.10 one overflow remained beside a strap.
 # Metal3 at 0.45 left 45 overflows at the macros' pin clusters once the
-# partition's channels were 3 um shorter (run g-route-4).
+# partition's channels were 3 um shorter (run g-route-4). The top has no
+# macro pins, and its bands need the east-west tracks.
 proc routing_adjustments {} {
     set_global_routing_layer_adjustment Metal2                                    0.65
-    set_global_routing_layer_adjustment Metal3                                    0.35
+    set_global_routing_layer_adjustment Metal3 [expr {$::level eq "xtc_top" ? 0.25 : 0.35}]
     set_global_routing_layer_adjustment Metal4                                    0.15
     set_global_routing_layer_adjustment Metal5                                    0.05
-    set_global_routing_layer_adjustment TopMetal1-$::plan(${::level}_max_layer) 0.15
-    set_macro_extension 2
+    set_global_routing_layer_adjustment TopMetal1                                 0.15
+    if {$::level eq "xtc_top"} {
+        # A 7.2 um cell holds one or two TopMetal2 tracks, so a derating
+        # shuts every other row of the top's east-west layer over the
+        # partitions
+        set_global_routing_layer_adjustment TopMetal2                             0.0
+    }
+
+    # The extension keeps room at the SRAMs' pin clusters. At the top it grew
+    # each partition's blockage by 14.4 um into the bands, closed the 20 um
+    # channels below TopMetal1, and widened every TopMetal1 strap of the
+    # partitions, which left 42,187 of 101,302 TopMetal1 edges (t-grt-11).
+    set_macro_extension [expr {$::level eq "xtc_top" ? 0 : 2}]
 }
 
 # Partition abstract for the top. Its routing layers are blocked whole, but
