@@ -69,7 +69,7 @@ Table 1 lists the findings of both reviews.
 3 Findings from the flow
 ========================
 
-Two further faults in the plan showed only when the top was first routed.
+Three further faults in the plan showed only when the top was first routed.
 They are fixed in the Atikokan-XTC Specification, sections 6 and 8.1, and
 Table 2 gives them in the same form.
 
@@ -86,4 +86,10 @@ Table 2 gives them in the same form.
          could not carry the input slices and the                  slices spread under their whole partition
          command chains the length of the die, and the
          route spilled over the partitions (t-grt-2)
+   DR21  the flow's macro extension grew every            serious  no macro extension at the top; top chains      top global route
+         obstruction of the partition abstract into the            stay in their partition's column; north band
+         bands and channels; the top's chains crossed              at least 90.72 um, west block widened to keep
+         the partitions in every 50 um stripe; the                 5:1; sample and corrected-sample pins spread
+         output slices overflowed the 68.04 um north               along their partitions (t-grt-11 to t-grt-15)
+         band (t-grt-11, t-grt-12)
    ===== ================================================ ======== ================================================ ==================================

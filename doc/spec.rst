@@ -374,6 +374,12 @@ south band is the one region sized by routing rather than by cells. It carries
 the input slices and the command chains to every partition along the whole
 die, and at the 22.68 um that its cells need, the top's global route spilled
 over the partitions (run t-grt-2). It is therefore at least 45.36 um tall.
+The north band has a routing minimum of 90.72 um, found after the partition
+outline was routed: at 68.04 um the output slices' own east-west wiring
+overflowed the top's global route (run t-grt-12). The partition outline is
+kept, so the die grows taller, and the west block takes the width that keeps
+the die at 5:1. Its cells keep a 60 um fence along the die edge, and the
+rest of its width is an open channel.
 
 .. table:: Table 4. Outline derivation
 
@@ -385,25 +391,29 @@ over the partitions (run t-grt-2). It is therefore at least 45.36 um tall.
    Partition core                 (cells + macros) / 0.52            1462.56 x 1062.18 um
    Partition die                  core plus 10 um margins            1482.72 x 1084.86 um
    North band cells               four output and monitor slices     212,339 um2
-   North band height              cells / 0.54 / band length         68.04 um
+   North band height              cells / 0.54 / band length, at     90.72 um
+                                  least 90.72 um for routing
    South band cells               four input slices and slot grid    70,581 um2
    South band height              cells / 0.54 / band length, at     45.36 um
                                   least 45.36 um for routing
    West block cells               sequencer, register port, BIST     38,781 um2
-   West block width               cells / 0.54 / block height        60.00 um
+   West block width               die width at 5:1, less partitions  158.40 um
+                                  and channels; cells fenced in
+                                  60 um at 0.54
    Channels                       plain, between partitions          20.16 um
-   Die                            4 partitions, block, bands         6082.08 x 1213.38 um
-   Die area                       width x height                     7.380 mm2
-   Aspect                         width / height                     5.013
+   Die                            4 partitions, block, bands         6180.48 x 1236.06 um
+   Die area                       width x height                     7.639 mm2
+   Aspect                         width / height                     5.000
    ============================== ================================== ======================
 
 The partition's height is chosen so that the die, with the bands that the top's
 cells need, comes out at 5:1. Band heights and widths are rounded up to whole
 rows and tracks. Each slice of the north band is fenced at 0.54 over its
-partition. The input slices of the south band, which is taller than their
-cells need, are spread under the whole width of their partition less 40 um,
-at about 0.27, so that their own wiring leaves room for the traffic along the
-band.
+partition, so at 90.72 um a slice is about 1080 um wide. The input slices of
+the south band, which is taller than their cells need, are spread under the
+whole width of their partition less 40 um, at about 0.27, so that their own
+wiring leaves room for the traffic along the band. The sample and corrected
+sample buses are spread along their partition, 100 um in from each end.
 
 8.2 Timing margins
 ------------------

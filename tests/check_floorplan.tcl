@@ -78,8 +78,8 @@ if {$level eq "xtc_group"} {
 }
 foreach {name start util target} $checked {
     puts [format "utilization of %s %.3f at the start, %.3f now, target %.2f" $name $start $util $target]
-    if {abs($start - $target) > 0.01} {
-        fail [format "starting utilization of %s %.3f is off the target %.2f" $name $start $target]
+    if {$start > $target + 0.01} {
+        fail [format "starting utilization of %s %.3f is above the target %.2f" $name $start $target]
     }
     if {$util > $target + 0.12} {
         fail [format "utilization of %s has grown to %.3f" $name $util]

@@ -71,6 +71,27 @@ set cell_area [expr {$north_area + $south_area + $west_area}]
 # areas, so the measured areas must still give 5:1.
 set top [top_outline $group_w $group_h $north_area $south_area $west_area]
 dict with top {}
+
+# North band routing minimum
+# The output slices' east-west nets overflowed the global route in a north
+# band of 68.04 um, the height of their cells at the top's utilization
+# (t-grt-12). The band gets its routing minimum here, after the partition
+# outline was derived and routed, so the die grows taller and the west block
+# takes the width that keeps it at 5:1. The west block's cells keep their
+# fence along the die edge, so the added width is an open channel.
+set north_min_um 90.72
+set west_fence_w $west_w
+if {$north_h < $north_min_um} {
+    set grow    [expr {$north_min_um - $north_h}]
+    set north_h $north_min_um
+    set core_h  [expr {$core_h + $grow}]
+    set die_h   [expr {$die_h + $grow}]
+    set widen   [snap [expr {$plan(top_aspect) * $die_h - $die_w}] 0.48]
+    set west_w  [expr {$west_w + $widen}]
+    set core_w  [expr {$core_w + $widen}]
+    set die_w   [expr {$die_w + $widen}]
+    set aspect  [expr {$die_w / $die_h}]
+}
 set margin_x $plan(top_margin_x_um)
 set margin_y $plan(top_margin_y_um)
 puts [format "floorplan: top cells %.0f um2, partitions %.2f x %.2f um, aspect %.3f" \
@@ -177,7 +198,7 @@ set fences [band {south0 south1 grid south2 south3} [linsert $centres 2 $die_cen
     $margin_y [expr {$margin_y + $south_h}]]
 set fences [dict merge $fences [band {north0 north1 north2 north3} $centres \
     [expr {$margin_y + $core_h - $north_h}] [expr {$margin_y + $core_h}]]]
-dict set fences west [fence west $margin_x $margin_y [expr {$margin_x + $west_w}] [expr {$margin_y + $core_h}] $unit_area(west)]
+dict set fences west [fence west $margin_x $margin_y [expr {$margin_x + $west_fence_w}] [expr {$margin_y + $core_h}] $unit_area(west)]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "xtc_group"} continue
@@ -201,18 +222,27 @@ proc bits {bus from to} {
     for {set bit $from} {$bit <= $to} {incr bit} { lappend names "$bus\[$bit\]" }
     return $names
 }
-proc over {edge inst} {
-    set box [$inst getBBox]
-    return [format "%s:%.2f-%.2f" $edge [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]]
-}
 
 # Samples under and corrected samples over the partition of their channels
+# Each bus is spread along its partition, west to east in bit order. Packed
+# at one end by the pin placer, the 32 sample bits of partition 3 ran 600 um
+# along the die edge in one bundle, the last overflow of the global route
+# (t-grt-14).
+proc spread_pins {names inst y} {
+    set box    [$inst getBBox]
+    set inset  100.0
+    set x1     [expr {[$box xMin] / double($::dbu) + $inset}]
+    set step   [expr {([$box getDX] / double($::dbu) - 2 * $inset) / ([llength $names] - 1)}]
+    foreach name $names {
+        set x [expr {round($x1 / $::site_w) * $::site_w}]
+        place_pin -pin_name $name -layer Metal4 -location [list $x $y] -pin_size {0.2 1.0} -force_to_die_boundary
+        set x1 [expr {$x1 + $step}]
+    }
+}
 foreach inst $groups {
     regexp {([0-9]+)$} [$inst getName] -> group
-    set_io_pin_constraint -region [over bottom $inst] -group -order \
-        -pin_names [bits adc_data [expr {32 * $group}] [expr {32 * $group + 31}]]
-    set_io_pin_constraint -region [over top $inst] -group -order \
-        -pin_names [bits cor_data [expr {40 * $group}] [expr {40 * $group + 39}]]
+    spread_pins [bits adc_data [expr {32 * $group}] [expr {32 * $group + 31}]] $inst 0
+    spread_pins [bits cor_data [expr {40 * $group}] [expr {40 * $group + 39}]] $inst $die_h
 }
 
 # Clock and valids at the centre, on Metal4 tracks
