@@ -88,11 +88,13 @@ set group_reset_arrival 1.5
 set_output_delay {*}$core_edge -max [expr {$core_period - $group_reset_arrival}] [get_pins u_group*/rst_core_n]
 
 # Scan
-# The flow times the chains at half the func period, enough for their hold
-# repair.
+# The flow times the chains at the func period, enough for their hold
+# repair. The chains of the far partitions start and end up to 4.7 mm from
+# their ports on the west edge, so the flow leaves those wires most of the
+# period; in shift they have 30 ns.
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set scan_delay   [expr {$sdc_mode eq "flow" ? 3.75 : 20.0}]
+set scan_delay   [expr {$sdc_mode eq "flow" ? 0.75 : 20.0}]
 set_input_delay  {*}$core_edge -max $scan_delay $scan_inputs
 set_input_delay  {*}$core_edge -min 0.0         $scan_inputs
 set_output_delay {*}$core_edge -max $scan_delay $scan_outputs
