@@ -37,6 +37,7 @@ ci-signoff:
 	$(SIGNOFF_RUN) signoff/xtc_group.toml --only lock,design,bench,coverage,mutants --out $(CI)/xtc_group
 
 ci-early: $(GROUP)/gpl.odb $(GROUP)/xtc_group.lef $(TOP)/synth.v
+	$(call top_views,$(GROUP))
 	$(SIGNOFF_RUN) signoff/xtc_group.toml --early $(GROUP)/gpl.odb --out $(CI)/early_xtc_group
 	$(SIGNOFF_RUN) signoff/xtc_top.toml   --early $(TOP)/synth.v   --out $(CI)/early_xtc_top
 
@@ -48,6 +49,16 @@ ci-checks: SCAN_GROUP_DB = $(GROUP)/gpl.odb
 # ============================================================================
 #  Sign-off
 # ============================================================================
+
+# The top's sign-off reads the partition's abstract and timing views from
+# one folder: the routed views for a full run, and the placed abstract for
+# the early run in CI, which routes nothing. The placed abstract's clock
+# latency comes from ideal clocks, so a full run never reads it.
+TOP_VIEWS := $(GROUP)/signoff_views
+define top_views
+	rm -rf $(TOP_VIEWS); mkdir -p $(TOP_VIEWS)
+	cp $(1)/xtc_group.lef $(1)/xtc_group_slow.lib $(1)/xtc_group_typ.lib $(1)/xtc_group_fast.lib $(TOP_VIEWS)/
+endef
 
 # Every level from a clean checkout to GDS, the command on each, and the
 # project's own scripts. Hours long and outside CI; make -k runs every part
@@ -62,7 +73,8 @@ signoff-layout: $(GROUP)/final.gds $(GROUP)/views/xtc_group.lef $(TOP)/final.gds
 signoff-group: $(GROUP)/final.gds
 	$(SIGNOFF_RUN) signoff/xtc_group.toml --out $(SIGNOFF_OUT)/xtc_group
 
-signoff-top: $(TOP)/final.gds
+signoff-top: $(TOP)/final.gds $(GROUP)/views/xtc_group.lef
+	$(call top_views,$(GROUP)/views)
 	$(SIGNOFF_RUN) signoff/xtc_top.toml --out $(SIGNOFF_OUT)/xtc_top
 
 # Scan chains are traced on the routed layouts

@@ -170,7 +170,9 @@ picture-top:   $(TOP)/placed.png
 early-group: $(GROUP)/placed.odb
 	signoff run signoff/xtc_group.toml --early $(GROUP)/placed.odb --out build/signoff-early/xtc_group
 
+# The views that the top was placed with: routed if they exist
 early-top: $(TOP)/placed.odb
+	$(call top_views,$(if $(wildcard $(GROUP)/views/xtc_group.lef),$(GROUP)/views,$(GROUP)))
 	signoff run signoff/xtc_top.toml --early $(TOP)/placed.odb --out build/signoff-early/xtc_top
 
 # CI: the partition through global placement, held to the floorplan targets

@@ -16,11 +16,13 @@ gds   = "build/xtc_top/final.gds"
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_model.v"]
 
+# The partition's views as make puts them for the run: routed for a full
+# run, the placed abstract for the early run (Makefile, top_views).
 [[macro]]
 name = "xtc_group"
-lef  = "build/xtc_group/xtc_group.lef"
+lef  = "build/xtc_group/signoff_views/xtc_group.lef"
 gds  = "build/xtc_group/final.gds"
-lib  = { slow = "build/xtc_group/xtc_group_slow.lib", typical = "build/xtc_group/xtc_group_typ.lib", fast = "build/xtc_group/xtc_group_fast.lib" }
+lib  = { slow = "build/xtc_group/signoff_views/xtc_group_slow.lib", typical = "build/xtc_group/signoff_views/xtc_group_typ.lib", fast = "build/xtc_group/signoff_views/xtc_group_fast.lib" }
 
 [[mode]]
 name = "func"
