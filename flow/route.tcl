@@ -95,9 +95,9 @@ repair_routed
 
 # Diodes and layer changes load the nets that they touch, so timing is
 # repaired once more and any antenna that the repair uncovers is mended.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_diodes -iterations 5 -ratio_margin 30
 repair_routed
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_diodes -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $out/grt_antenna.rpt
 global_connect

@@ -274,6 +274,24 @@ proc legalize {} {
     detailed_placement -max_displacement $::plan(max_displacement)
 }
 
+# Antenna repair
+# repair_antennas legalizes its own diodes outside the fences' groups. At the
+# top, where every placed cell belongs to a fence, that left diodes in fenced
+# rows (DPL-0008) or found no site within reach (DPL-0036, t-grt-16), so
+# there the diodes join the nearest fence with room and are legalized again.
+proc repair_diodes {args} {
+    set fenced [llength [[ord::get_db_block] getRegions]]
+    if {[catch {repair_antennas sg13g2_antennanp {*}$args} message]} {
+        if {!$fenced || ![string match *DPL-0036* $message]} {
+            error $message
+        }
+        puts "antenna: $message"
+    }
+    if {$fenced} {
+        legalize
+    }
+}
+
 # ============================================================================
 #  Stage checks
 # ============================================================================
