@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   g-signoff-3.rst  Sign-off runs 3 to 6 of xtc_group, new outline
+   g-signoff-3.rst  Sign-off runs 3 to 7 of xtc_group, new outline
    ===========================================================================
 
 ===============================
@@ -126,3 +126,33 @@ The one open figure is the macro branch of the clock tree, where two tree
 leaves drive five SRAM clock pins each; a buffer per macro mended the slew
 but cost 0.4 ns of macro lead (g-route-8), so that branch needs its trim run
 again after such buffers before it can pass.
+
+Macro clock leaves by ECO (g-route-10, g-signoff-7)
+===================================================
+
+The tree builder ends the macro branch after one level, and its two leaf
+buffers (``buf_16``) drive the clock pins of two or three SRAMs each along
+870 um of the macro column. A trial on a separate build of the routed
+partition of g-route-9 split those leaves in the ECO's first round: each
+leaf kept the pair of SRAMs nearest to it, and every other pair got a copy
+of the leaf on the leaf's input net, beside its clock pins (4 copies). The
+SRAMs so stayed at the same depth in the tree, and the macro lead rose to
+1.084 ns (1.066 to 1.122 ns by pin), against 0.625 ns with a buffer level of
+its own per SRAM (g-route-8).
+
+``signoff run`` on that layout (g-signoff-7) passed the clock-pin slew of
+every SRAM at every corner, so the electrical check failed only on the
+pending row that no longer matched. Setup failed by 0.059 ns on the path
+that has bound since g-signoff-3:
+
+::
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -0.059456 ns (at least 0),
+                u_taps.update_samples[27]$_DFF_PN0_/Q to port_b_data[32]$_DFF_P_/D
+
+The path has a ``nand2_2`` on a 0.18 pF net (1.09 ns). The ECO's repair saw
+it met on its own estimate in each round, and every reroute gave back
+-0.06 ns; a third round, and buffering in the first round, changed nothing.
+The trial was not kept, so the partition stays at g-signoff-6 with macro 4's
+fast-corner clock slew open. The leaf split itself works; what it needs is
+a setup repair on this path that the ECO's estimate can see.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   t-route.rst  Clock tree and global route of xtc_top, t-cts-1 to t-grt-10
+   t-route.rst  Clock tree and global route of xtc_top, t-cts-1 to t-grt-15
    ===========================================================================
 
 ===============================
@@ -110,7 +110,7 @@ full global route with 100 congestion iterations on the new outline has not
 been run.
 
 6 On the re-derived outline (t-grt-6, t-grt-7)
-=============================================
+==============================================
 
 With the partition on the outline of DR20 there are no routed views yet, so
 the top read views written from the partition's clock-tree database, one
@@ -198,3 +198,101 @@ At 45.36 um and the flow's derating, the south band has about 70 Metal3 and
 figure behind the overflow of t-grt-10, and it sizes the next trial: about
 260 east-west tracks, or a band of about 68 um once the slot grid's fence has
 a minimum width, or half the chains moved to the north band.
+
+9 Scan chains across the partitions (t-grt-11)
+==============================================
+
+The top's chains were cut from one serpentine across the die in stripes of
+50 um, so each stripe ran from the south band up to the north band and back.
+In the placed top of t-cts-8, 107 scan nets and 34 partition scan hops ran
+north to south over the partitions, against 18 functional nets. The chains
+now stay in their partition's column: chain 2g takes the south band under
+partition g (and the west block for g = 0) and passes through the
+partition's chain 0 where the serpentine reaches its scan pins, and chain
+2g+1 enters the partition's chain 1 first and then takes the north band.
+The partition's own order is unchanged. The chains hold 649, 623, 240,
+580, 224, 576, 224 and 576 of the top's flops.
+
+The full global route of this top (t-grt-11) still overflowed, by 34,822,
+with the north band over partition 0 now the worst region. The scan nets were
+not the cause of the overflow.
+
+10 Macro extension at the top (t-grt-12)
+========================================
+
+The flow set a macro extension of two global-route cells for both levels,
+which keeps room at the SRAMs' pin clusters in the partition. At the top the
+extension applies to every obstruction of the partition's abstract: it grew
+the partitions' Metal1 to Metal5 blockage by 14.4 um into the bands, closed
+the 20.16 um channels below TopMetal1, and widened each of the partitions'
+5 um TopMetal1 straps to about 34 um. Two quick global routes of the same
+database (two congestion iterations) show the effect:
+
+::
+
+   Extension   Metal5 resource   TopMetal1 resource   Overflow
+   2               234,225             42,187           34,212
+   0               303,288            101,302            9,003
+
+The top now routes with no extension. The full route (t-grt-12) fell to
+8,681, all of it in the first column: the north band over partition 0 and
+the south band at x = 700 to 1000 um. The output slice of partition 0 had
+twice the wire of the other three (309,750 um of x span against 118,617 to
+157,324 um), and up to 357 of its nets crossed one vertical cut, against
+about 260 east-west tracks in the 68.04 um band.
+
+11 North band and west block (t-grt-13)
+=======================================
+
+The north band now has a routing minimum of 90.72 um, set in the top's
+floorplan after the partition outline was derived, since that outline is
+already routed and signed off. The die grows to 1236.06 um, and the west
+block takes the width that keeps it at 5:1 (158.40 um). The west block's
+cells keep their 60 um fence along the die edge, so the added width is an
+open channel. Metal3 is derated 0.25 at the top, where there are no macro
+pins, instead of the partition's 0.35.
+
+::
+
+   floorplan: die 6180.48 x 1236.06 um, north band 90.72 um, south band 45.36 um, west block 158.40 um, channels 20.16 um
+
+The full global route (t-grt-13) ended at 2 overflows after its 100
+congestion iterations, at 27.9% of the resources:
+
+::
+
+   Layer       Resource  Demand  Usage     Overflow   (t-grt-13)
+   Metal3        296802  134788   45.41%         1
+   TopMetal1     111148     881    0.79%         0
+   TopMetal2      82113     974    1.19%         1
+   Total        1224937  341281   27.86%         2
+
+Both lie at x = 4723 um, beside partition 3's pins, one of them on a
+TopMetal2 cell with no capacity over the partition. A 7.2 um cell holds one
+or two TopMetal2 tracks at the 4 um pitch, so the 0.15 derating left no
+track in every other row.
+
+12 Global route without overflow (t-grt-14, t-grt-15)
+=====================================================
+
+With no derating on TopMetal2 at the top, t-grt-14 ended at 1 overflow,
+again at x = 4723 um on the die's south edge. The pin placer had packed the
+32 sample bits of partition 3 at the west end of their range (x = 4693 to
+4738 um, 1.44 um apart), and their input buffers sat there, 600 to 800 um
+from the input slice's registers, so the 32 nets ran east along the die edge
+in one bundle. The sample and corrected-sample buses are now spread along
+their partitions, 100 um in from each end, west to east in bit order.
+
+The full global route of t-grt-15 has no overflow, after 9 congestion
+iterations:
+
+::
+
+   Layer       Resource  Demand  Usage     Overflow   (t-grt-15)
+   Metal2        101576   40475   39.85%         0
+   Metal3        296802  125100   42.15%         0
+   Metal4        250440   32523   12.99%         0
+   Metal5        382858   99750   26.05%         0
+   TopMetal1     111148    1158    1.04%         0
+   TopMetal2     143314    2727    1.90%         0
+   Total        1286138  301733   23.46%         0

@@ -40,6 +40,8 @@ reaches global or detailed routing. Table 1 lists the runs.
    g-route-8    xtc_group eco      -0.301   -1.07     +0.052   0        0     395,577    23,442   own macro clock buffers: lead 0.625 ns; dropped
    g-route-9    xtc_group eco      0.000    0         +0.056   0        0     396,116    23,580   tree of g-route-7, buffers at 7 macro inputs
    g-signoff-6  xtc_group signoff  +0.055   0         +0.049   n/a      0     396,116    n/a      27 checks pass; open macro 4 clock slew, record
+   g-route-10   xtc_group eco      -0.060   -0.06     +0.059   0        0     396,129    23,580   macro clock leaf copies by ECO; not kept
+   g-signoff-7  xtc_group signoff  -0.059   -0.06     +0.050   n/a      0     396,129    n/a      macro slew passes, setup misses; not kept
    t-place-0    xtc_top   placed   -7.70    -4153     n/a      n/a      n/a   n/a        n/a      first flow, repair_design only
    t-place-1    xtc_top   placed   -1.18    -1.87     n/a      n/a      n/a   n/a        n/a      regional registers kept, reset per region
    t-place-2    xtc_top   placed   +0.128   0         +0.059   n/a      n/a   353,166    16,082   fences per slice, repair buffers join fences
@@ -57,6 +59,11 @@ reaches global or detailed routing. Table 1 lists the runs.
    t-place-4    xtc_top   placed   0.000    0         +0.091   n/a      n/a   351,155    16,265   routed partition views of g-route-5
    t-cts-8      xtc_top   cts      0.000    0         +0.070   n/a      n/a   383,974    17,836   same trunk, new outline
    t-grt-10     xtc_top   grt      n/a      n/a       n/a      20,119   n/a   n/a        n/a      full route, 83 iterations; GRT-0116
+   t-grt-11     xtc_top   grt      n/a      n/a       n/a      34,822   n/a   n/a        n/a      top chains in their partition's column
+   t-grt-12     xtc_top   grt      n/a      n/a       n/a      8,681    n/a   n/a        n/a      no macro extension at the top
+   t-grt-13     xtc_top   grt      n/a      n/a       n/a      2        n/a   n/a        n/a      north band 90.72 um, die 6180.48 x 1236.06 um
+   t-grt-14     xtc_top   grt      n/a      n/a       n/a      1        n/a   n/a        n/a      TopMetal2 not derated at the top
+   t-grt-15     xtc_top   grt      n/a      n/a       n/a      0        n/a   n/a        n/a      sample and corrected-sample pins spread
    ============ ========= ======== ======== ========= ======== ======== ===== ========== ======== ===============================================
 
 (a) The first run reported 825,240 um2 with the macros included.
