@@ -342,6 +342,52 @@ set_propagated_clock [all_clocks]
 legalize
 estimate_parasitics -placement
 
+# Tree fanout
+# Under a tap with over 64 leaf drivers the tree builder's first buffer
+# drove 16 others, over the kit's fanout limit of 8 (t-grt-19). Such a
+# buffer keeps the first share of its loads along the longer side of their
+# spread, and each further share gets a copy of it on its own input net, at
+# the share's centre.
+set fanout_limit 8
+set fanout_copies 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads  {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set xs    [lmap load $loads {lindex $load 1}]
+    set ys    [lmap load $loads {lindex $load 2}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $along $loads]
+    set parts [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size  [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set share [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set net   [odb::dbNet_create $block [$output getName]_copy$part]
+        $net setSigType CLOCK
+        foreach load $share {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $net
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 1}]] / [llength $share]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 2}]] / [llength $share]}]
+        clock_buffer [$inst getName]_copy$part [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet] $net
+        incr fanout_copies
+    }
+}
+if {$fanout_copies} {
+    puts "cts: $fanout_copies tree buffers copied for the fanout limit"
+    legalize
+    estimate_parasitics -placement
+}
+
 # Leaf trim
 # The gates cannot be resized, so each leaf buffer takes the size that brings
 # its flops nearest the gated flops' mean arrival.

@@ -22,6 +22,15 @@ estimate_parasitics -placement
 #  Repair
 # ============================================================================
 
+# Static test input
+# Case analysis holds test_mode constant in the flow, and repair leaves a
+# constant net alone, so at the top its port drove 6 mm of wire and its
+# diodes at 8 ns of slew (t-grt-19). It is buffered with the case released.
+set static_ports [get_ports -quiet test_mode]
+if {[llength $static_ports]} {
+    unset_case_analysis $static_ports
+}
+
 # Port buffers
 # Each switching port gets a buffer of its own beside the pin, so that the
 # load and drive seen from outside do not depend on the logic behind it.
@@ -29,6 +38,9 @@ buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout
 repair_design -slew_margin $plan(slew_margin_pct) -cap_margin $plan(cap_margin_pct)
+if {[llength $static_ports]} {
+    set_case_analysis 0 $static_ports
+}
 report_design_area
 
 # Setup

@@ -277,8 +277,8 @@ proc legalize {} {
 # Antenna repair
 # repair_antennas legalizes its own diodes outside the fences' groups. At the
 # top, where every placed cell belongs to a fence, that left diodes in fenced
-# rows (DPL-0008) or found no site within reach (DPL-0036, t-grt-16), so
-# there the diodes join the nearest fence with room and are legalized again.
+# rows (DPL-0008, t-grt-17) or found no site within reach (DPL-0036,
+# t-grt-16), so there the diodes join a fence and are legalized again.
 proc repair_diodes {args} {
     set fenced [llength [[ord::get_db_block] getRegions]]
     if {[catch {repair_antennas sg13g2_antennanp {*}$args} message]} {
@@ -288,6 +288,31 @@ proc repair_diodes {args} {
         puts "antenna: $message"
     }
     if {$fenced} {
+        # The diodes come in FIRM, which the placer never moves, so each is
+        # released and moved into the nearest fence first
+        set block [ord::get_db_block]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+            lassign [$inst getLocation] x y
+            set width  [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set nearest ""
+            foreach region [$block getRegions] {
+                foreach box [$region getBoundaries] {
+                    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+                    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+                    set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                        set chosen  [list $region $inside_x $inside_y]
+                    }
+                }
+            }
+            lassign $chosen region inside_x inside_y
+            [lindex [$region getGroups] 0] addInst $inst
+            $inst setPlacementStatus PLACED
+            $inst setLocation $inside_x $inside_y
+        }
         legalize
     }
 }

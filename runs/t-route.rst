@@ -296,3 +296,45 @@ iterations:
    TopMetal1     111148    1158    1.04%         0
    TopMetal2     143314    2727    1.90%         0
    Total        1286138  301733   23.46%         0
+
+13 Scan ports and antenna diodes (t-grt-16 to t-grt-19)
+=======================================================
+
+With the chains in their columns, the far chains start and end up to 4.7 mm
+from their ports on the west edge. The flow had given the scan ports half the
+func period, so its repair buffered those wires where they crossed the
+partitions and legalization moved the buffers up to 1.1 mm; the setup repair
+still ended at -0.181 ns on ``u_group2/scan_in[1]``. The flow now gives the
+ports 0.75 ns of the func period (sign-off's shift mode keeps 20 ns). The
+global route of t-grt-16 then had no overflow, after 42 iterations, and the
+stage read -0.066 ns and a hold of -0.088 ns before repair.
+
+That run and the next stopped in antenna repair. ``repair_antennas``
+legalizes its own diodes, but every placed cell of the top belongs to a
+fence: two diodes found no site within reach (DPL-0036, t-grt-16). Joined
+to fences, 15 and then 7 diodes still stood outside them (DPL-0008, t-grt-17,
+t-grt-18), because ``repair_antennas`` places its diodes FIRM, which the
+placer never moves (ODB-0359 on moving one). At the top the diodes are now
+released, joined to the nearest fence and moved into it before the placer
+legalizes them again.
+
+With the diodes released (t-grt-19), the stage ended at 0.000 ns and +0.034 ns
+of hold on global-route estimates, and its detailed route (t-route-1) took
+7 minutes with no router violation after two antenna rounds. Its design-rule
+report still showed two faults that sign-off would fail:
+
+::
+
+   test_mode                               2.51    7.95   -5.44 (VIOLATED)
+   clkbuf_0_clk_core_tap_13/X                 8     16     -8 (VIOLATED)
+
+Case analysis holds ``test_mode`` constant in the flow, so repair left its
+net alone, and the port drove the whole die and its diodes. The flow now
+releases the case while it buffers the ports and repairs design rules at
+placement. Under the eight taps with over 64 leaf drivers, the tree
+builder's first buffer drove 16 others; after the tree, such a buffer keeps
+the first share of its loads and each further share gets a copy of it on
+its own input net (8 copies). Run t-grt-20 has no overflow, 0.000 ns and
++0.052 ns on estimates, and no fanout miss; five slew misses of up to
+0.92 ns remain on long nets in the south band, which the ECO's one-step
+resize is meant to mend.
