@@ -40,9 +40,11 @@ proc net_pins {net} {
 }
 
 set start_master {}
+set start_place  {}
 set start_pins   {}
 foreach inst [$block getInsts] {
     dict set start_master [$inst getName] [[$inst getMaster] getName]
+    dict set start_place  [$inst getName] [$inst getLocation]
 }
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -173,22 +175,34 @@ puts "eco: $macro_buffers buffers at macro inputs"
 puts "eco: $resized cells resized for slew and load"
 report_stage eco_repair
 
-# Only new and resized cells are legalized
+# Only new and resized cells are legalized. At the top the cells come FIRM
+# out of the fences, and the placer left grown cells over their neighbours
+# (DPL-0033, t-eco-1), so where there are fences every cell may move, and
+# each cell that moved is rerouted.
+set fenced [llength [$block getRegions]]
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$fenced && [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
     if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {!$fenced && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     } else {
         lappend moved $inst
     }
 }
+join_fences
 detailed_placement -max_displacement $plan(max_displacement)
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
+    } elseif {[dict exists $start_place $name] && [dict get $start_place $name] ne [$inst getLocation]
+              && [lsearch -exact $moved $inst] < 0} {
+        lappend moved $inst
     }
 }
 
