@@ -36,15 +36,15 @@ Table 1 lists the findings of both reviews.
          accepted twice and a read took a stale ack                one-cycle acknowledge, one outstanding           ``krn_ack`` per ``krn_req``
    DR4   a stale computed word overwrote a host's         serious  computed words serve two slots only and are      ``kernel``
          kernel write in the next window                           cleared by kernel writes and BIST
-   DR5   continuous calibration starved a kernel access   serious  no window opens while an access is pending;     ``starve``
+   DR5   continuous calibration starved a kernel access   serious  no window opens while an access is pending;      ``starve``
                                                                    skipped fires are counted
-   DR6   a core reset in mid-transfer repeated a write    serious  core-ready flag; open transfer ends with the    ``reset_core``
+   DR6   a core reset in mid-transfer repeated a write    serious  core-ready flag; open transfer ends with the     ``reset_core``
          or broke the four-phase sequence                          error flag
-   DR7   an asynchronous clear of port B pins gave a      serious  macro-pin flops have no reset; enables cleared  ``reset_core``; structural check of
+   DR7   an asynchronous clear of port B pins gave a      serious  macro-pin flops have no reset; enables cleared   ``reset_core``; structural check of
          partial write                                             synchronously                                    macro-pin flops
    DR8   a word in flight at BIST end read BIST data      minor    drain before BIST; words marked invalid until    ``bist``
          and left valid                                            the multiplexer returns
-   DR9   the first outline left no room for the top       serious  outline derived from geometry and measured      floorplan run; floorplan check
+   DR9   the first outline left no room for the top       serious  outline derived from geometry and measured       floorplan run; floorplan check
                                                                    areas
    DR10  20 um bands cannot carry the top's buses         serious  long buses on TopMetal2 over the partitions      top global route; TopMetal2
                                                                                                                     spacing check
@@ -82,11 +82,11 @@ Table 2 gives them in the same form.
          the top's north-south nets had only the 20 um             drawn, so the top routes north to south between
          channels and overflowed by 130,120 (run                   the partition's straps and its few TopMetal1
          t-grt-1)                                                  wires
-   DR20  the south band, sized by its cells at 22.68 um,  serious  south band at least 45.36 um tall; input       top global route
+   DR20  the south band, sized by its cells at 22.68 um,  serious  south band at least 45.36 um tall; input         top global route
          could not carry the input slices and the                  slices spread under their whole partition
          command chains the length of the die, and the
          route spilled over the partitions (t-grt-2)
-   DR21  the flow's macro extension grew every            serious  no macro extension at the top; top chains      top global route
+   DR21  the flow's macro extension grew every            serious  no macro extension at the top; top chains        top global route
          obstruction of the partition abstract into the            stay in their partition's column; north band
          bands and channels; the top's chains crossed              at least 90.72 um, west block widened to keep
          the partitions in every 50 um stripe; the                 5:1; sample and corrected-sample pins spread

@@ -338,3 +338,29 @@ its own input net (8 copies). Run t-grt-20 has no overflow, 0.000 ns and
 +0.052 ns on estimates, and no fanout miss; five slew misses of up to
 0.92 ns remain on long nets in the south band, which the ECO's one-step
 resize is meant to mend.
+
+14 Detailed route and ECO (t-route-2, t-eco-1)
+==============================================
+
+The top of t-grt-20 routed in 8 minutes on 8 threads with no router
+violation (t-route-2). Three antenna rounds left 27 nets over the ratio. The
+ECO stage first stopped in legalization: its hold and partition-input
+buffers found no site outside the fences (DPL-0036), and the cells that it
+grew for slew stood over their neighbours (DPL-0033), because the top's
+cells come FIRM out of the fences and the placer never moves them. New
+cells now join the fences, and at a fenced level every cell may move and
+each one that moved is rerouted. The two rounds then gave:
+
+::
+
+   stage eco_start: wns 0.000 ns, tns 0.00 ns, hold -0.015 ns, cell area 390700 um2, cells 18563
+   eco: 300 new or resized cells, 633 nets rerouted            (round 1, 16 minutes)
+   eco: 226 new or resized cells, 330 nets rerouted            (round 2, 6 minutes)
+   eco: 0 router violations
+   stage eco: wns 0.000 ns, tns 0.00 ns, hold 0.023 ns, cell area 394601 um2, cells 19086
+
+Its antenna rounds failed to place diodes in every round (DPL-0036), and
+the diodes that were then moved into the fences were not rerouted to their
+nets. Sign-off found these 40 nets open (run t-signoff-1). The fix is to
+reroute those nets after the move, or to keep the diodes that cannot be
+placed out of the post-route rounds; neither has been run.

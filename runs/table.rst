@@ -64,6 +64,18 @@ reaches global or detailed routing. Table 1 lists the runs.
    t-grt-13     xtc_top   grt      n/a      n/a       n/a      2        n/a   n/a        n/a      north band 90.72 um, die 6180.48 x 1236.06 um
    t-grt-14     xtc_top   grt      n/a      n/a       n/a      1        n/a   n/a        n/a      TopMetal2 not derated at the top
    t-grt-15     xtc_top   grt      n/a      n/a       n/a      0        n/a   n/a        n/a      sample and corrected-sample pins spread
+   t-grt-16     xtc_top   grt      n/a      n/a       n/a      0        n/a   n/a        n/a      scan ports 0.75 ns in the flow; DPL-0036 in diodes
+   t-grt-17     xtc_top   grt      n/a      n/a       n/a      0        n/a   n/a        n/a      diodes joined to fences; DPL-0008
+   t-grt-18     xtc_top   grt      n/a      n/a       n/a      0        n/a   n/a        n/a      diodes moved into fences; ODB-0359 (FIRM)
+   t-grt-19     xtc_top   grt      0.000    0         +0.034   0        n/a   n/a        18,513   diodes released; test_mode 7.95 ns slew, fanout 16
+   t-route-1    xtc_top   route    n/a      n/a       n/a      0        0     n/a        n/a      7 minutes, two antenna rounds; not kept
+   t-grt-20     xtc_top   grt      0.000    0         +0.052   0        n/a   389,835    18,404   test_mode buffered, tree buffers at fanout 8
+   t-route-2    xtc_top   route    n/a      n/a       n/a      0        0     n/a        n/a      8 minutes; 27 antenna nets left
+   t-eco-1      xtc_top   eco      0.000    0         +0.023   0        0     394,601    19,086   two rounds; diodes moved after routing
+   t-signoff-1  xtc_top   signoff  see (b)  n/a       -0.673   n/a      n/a   394,601    n/a      FAIL; 40 open nets, IR, gatesim, crossings
    ============ ========= ======== ======== ========= ======== ======== ===== ========== ======== ===============================================
 
 (a) The first run reported 825,240 um2 with the macros included.
+
+(b) Worst setup -2.967 ns in shift (a reset port path) and hold -0.673 ns in
+shift at the register port; func setup met and func hold -0.008 ns.

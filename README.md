@@ -18,33 +18,41 @@ SRAMs stacked north to south with their pin edges facing the logic channels.
 
 The design is not signed off. The RTL is frozen, and the outline that its
 measured cell areas give is derived in the specification (section 8.1):
-partitions of 1482.72 x 1084.86 um and a die of 6082.08 x 1213.38 um
-(7.380 mm2, 5.013:1). On that outline the partition is routed to GDS with its
-two-round ECO stage and has been through full `signoff` runs (g-signoff-3 to
-g-signoff-6). The last one gave SIGNOFF OPEN: setup and hold met (+0.055 and
-+0.049 ns), 27 checks passed, DRC, LVS, antenna, equivalence, gate
-simulation, clocks and IR drop among them. Open in `signoff/pending` are the
-slew at one SRAM's clock pins at the fast corner (0.389 ns against 0.38) and
-the record that follows a pass.
+partitions of 1482.72 x 1084.86 um and a die of 6180.48 x 1236.06 um
+(7.639 mm2, 5.000:1), with a north band of 90.72 um that the top's routing
+needs and a west block widened to keep 5:1 (design review DR21). On that
+outline the partition is routed to GDS with its two-round ECO stage and has
+been through full `signoff` runs (g-signoff-3 to g-signoff-6). The last one
+gave SIGNOFF OPEN: setup and hold met (+0.055 and +0.049 ns), 27 checks
+passed, DRC, LVS, antenna, equivalence, gate simulation, clocks and IR drop
+among them. Open in `signoff/pending` are the slew at one SRAM's clock pins
+at the fast corner (0.389 ns against 0.38) and the record that follows a
+pass. A trial that split the SRAM clock leaves fixed that slew but missed
+setup by 0.059 ns, so it was not kept (g-signoff-7).
 
-The top is placed and its clock tree built on the new outline (t-place-4,
-t-cts-8), but it is not routed. Its first global routes overflowed because
-the partitions blocked every vertical layer and because the south band, sized
-by its cells alone, was too thin for its traffic. The plan was changed for
-both (design review DR19 and DR20), and the overflow of a full global route
-fell from 130,120 to 20,119 (t-grt-1 to t-grt-10), which is still far from
-routable: the south band carries about 120 through nets at every channel,
-which take most of its east-west tracks. Routing the top, its sign-off run,
-and the flat timing and flat IR figures on routed data are the next work. The
-table below gives each target and where it stands.
+The top now routes. Its full global route has no overflow (t-grt-20), after
+four faults were found and fixed: the flow's macro extension closed the
+bands and channels around the partitions, the scan chains crossed the
+partitions in every 50 um stripe, the north band was too thin for the output
+slices, and the sample pins were packed at one end of their range
+(runs/t-route.rst, sections 9 to 13). It was routed, repaired by the ECO
+stage (setup 0.000 ns and hold +0.023 ns on the flow's extraction), streamed
+to GDS, and run through a full `signoff` run in both modes at every corner
+(t-signoff-1). That run FAILS, and every failing check is listed in
+`signoff/pending` with its figure. The largest faults are 40 nets left open
+where the ECO's antenna diodes were moved after routing (routing, LVS,
+parasitics), the supply drop at the north band's east end (VSS 3.38%), the
+gate simulation of the synthesized top, and the crossing entries that the top
+has never had. The table below gives each target and where it stands.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup, `func`, slow corner, partition | 0 ns | +0.055 ns | g-signoff-6 | met at the partition |
 | Hold, partition, fast corner | 0 ns | +0.049 ns routed and extracted | g-signoff-6 | met at the partition |
-| Setup and hold of the top, both modes and corners | 0 ns | not timed after the clock tree on a routed layout | none | open |
-| Top global route | no overflow | 20,119 after a full global route (83 iterations) | t-grt-10 | open |
-| Static IR drop per rail, 1.25 x power virus | 2% (0.8% per level at 1.0 x) | partition's own share 0.123% (VDD) and 0.101% (VSS) at 1.0 x; the top and the flat drop need the routed top | g-signoff-6 | open |
+| Setup and hold of the top, both modes and corners | 0 ns | func setup met; func hold -0.008 ns (fast); shift setup -2.967 ns on a reset port path, shift hold -0.673 ns at the register port | t-signoff-1 | open |
+| Top global route | no overflow | 0 overflow, 23.5% of the resources used | t-grt-20 | met |
+| Top detailed route and LVS | clean | 0 router violations; 40 nets open where antenna diodes were moved after routing | t-route-2, t-eco-1, t-signoff-1 | open |
+| Static IR drop per rail, 1.25 x power virus | 2% (0.8% per level at 1.0 x) | partition 0.123% (VDD) and 0.101% (VSS); top 0.848% (VDD) and 3.382% (VSS) at the north band's east end, all at 1.0 x | g-signoff-6, t-signoff-1 | open |
 | IR drop at clock-tree cells | 1.5% (1.2% flat, 0.4% in a partition, at 1.0 x) | worst partition drops are at clock buffers, 0.123%; flat not run | g-signoff-6 | open |
 | Power virus, one partition | none | 31.05 mW | g-signoff-6 | recorded |
 | Latency, sample in to corrected out | 16 cycles, fixed | 15 cycles, every word | bench `+test=workload` | met on RTL |
@@ -60,13 +68,14 @@ Figures come from the runs named, which are described in `runs/`.
 
 Checks that stand in for the command where it measures nothing, and their
 state: the scan shift simulation, the four-state reset simulation and the
-macro-pin reset check run in CI on the placed partition. Flat timing, flat IR
-drop, the clock report across both levels and the TopMetal2 spacing check are
-written and seen to fail on their bad inputs, but have not run on a routed
-top, which does not exist yet; their figures so far come from development
-inputs only. The SDC sets no limit on clock-path slew, so no clock-pin slew
-script is written, and the command's own clock check judges clock-pin slew at
-the typical corner.
+macro-pin reset check run in CI on the placed partition. On the routed
+layouts of t-eco-1 and g-route-9, the scan shift simulation passed through
+all 10 chains, the clock report across both levels passed at both corners,
+and the TopMetal2 spacing check passed. Flat timing failed, because the 40
+open nets have no parasitics; its other figures are in runs/t-signoff-1.rst.
+The SDC sets no limit on clock-path slew, so no clock-pin slew script is
+written, and the command's own clock check judges clock-pin slew at the
+typical corner.
 
 ## Tools
 
@@ -95,9 +104,9 @@ clean checkout it took about 15 minutes on this machine.
     make check-scan checks         # the own checks on the placed design
     make picture-group picture-top # layout pictures
 
-`make -k signoff` takes hours and is not part of CI. At present it signs off
-the partition and stops at the top's global route, so the top's sign-off run
-and every script that needs the routed top fail.
+`make -k signoff` takes hours and is not part of CI. At present it builds
+both levels to GDS, gives SIGNOFF OPEN on the partition and SIGNOFF FAIL on
+the top, and reports the own scripts' failures listed above.
 
 ## Layout of the repository
 

@@ -7,4 +7,4 @@ databases, and they are copied here by hand after the run that they name.
 | File | Run |
 |---|---|
 | `xtc_group_placed.png` | g-place-5, `xtc_group` after detailed placement on the outline of design review DR20 |
-| `xtc_top_placed.png` | t-place-4, `xtc_top` after detailed placement on the outline of design review DR20 (partitions not drawn) |
+| `xtc_top_placed.png` | the placement under t-grt-20, `xtc_top` after detailed placement on the outline of design review DR21 (partitions not drawn) |
