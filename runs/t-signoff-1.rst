@@ -14,7 +14,8 @@ the partition's routed views and GDS of g-route-9. The partition views were
 written one corner a run. Both modes (func and shift) were judged at the
 slow, typical and fast corners, with the power-virus bench
 (``+test=workload``) as the workload and the five TopMetal2 taps per rail
-as the supply sources. The verdict was SIGNOFF FAIL. Table 1 gives every
+as the supply sources. It took 39 minutes, 34 of them in DRC. The verdict
+was SIGNOFF FAIL. Table 1 gives every
 check that did not pass, each with its row in ``signoff/pending``.
 
 .. table:: Table 1. Checks that did not pass in t-signoff-1
@@ -41,6 +42,8 @@ check that did not pass, each with its row in ``signoff/pending``.
    structure    20 unread inputs, ``reg_wdata[12]`` to ``reg_wdata[31]``           to be allowed once checked against the
                                                                                    register map
    equiv, rtl   4 partition ``scan_in[0]`` pins differ from the netlist and RTL    the chains hook them after placement
+   drc          32 TopMetal2 supply pin shapes off the 5 nm grid                   the taps at x = (2k+1)W/10 are not snapped
+                (``topmetal2_pin_Offgrid``); partitions judged in their own run    to the grid on the 6180.48 um die
    record       no row in ``runs/signoff.csv``                                     recorded once the level passes
    ============ ================================================================== ===============================================
 
@@ -63,3 +66,27 @@ The power-virus workload ran 26,921 clk_core cycles. Over the 65,706 nets
 that it annotated, other than the clocks, a net toggled 0.138 times a cycle
 on average (median 0.0007, 90th percentile 0.300), and 20,230 nets did not
 toggle.
+
+The flat IR check (``make check-flat-ir``) read the drop of both levels with
+the powers of g-signoff-6 and this run, at 1.0 times power-virus power, and
+failed at the top:
+
+::
+
+   level      rail cells   drop %  limit %       worst instance
+   xtc_group  VDD  cells    0.334      0.8 pass  FILLER_199_1515
+   xtc_group  VSS  cells    0.354      0.8 pass  FILLER_278_1765
+   xtc_top    VDD  cells    3.702      0.8 FAIL  FILLER_311_11862
+   xtc_top    VSS  cells   17.894      0.8 FAIL  FILLER_305_12222
+   flat       VSS  clock   17.894      1.2 FAIL  clkbuf_4_10__f_clk_core_tap_16
+
+Its figures are higher than the command's (0.848% and 3.382%), because it
+spreads the measured power over the cells by the timer's estimate, but both
+put the worst drop at the same clock buffers over partition 3 in the north
+band, and both make VSS several times worse than VDD there. The top's grid
+in the taller north band has not been checked yet; the maps are in
+doc/pictures.
+
+The signoff figures of this run: die 7.6394 mm2, cell area 394,600 um2,
+wire length 2.2145 m, power 152.24 mW on the workload (each partition
+counted at the 31.05 mW of its own run), 28,388 timed endpoints.

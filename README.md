@@ -42,8 +42,8 @@ to GDS, and run through a full `signoff` run in both modes at every corner
 `signoff/pending` with its figure. The largest faults are 40 nets left open
 where the ECO's antenna diodes were moved after routing (routing, LVS,
 parasitics), the supply drop at the north band's east end (VSS 3.38%), the
-gate simulation of the synthesized top, and the crossing entries that the top
-has never had. The table below gives each target and where it stands.
+gate simulation of the synthesized top, the crossing entries that the top
+has never had, and 32 supply pin shapes off the 5 nm grid in DRC. The table below gives each target and where it stands.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -53,7 +53,7 @@ has never had. The table below gives each target and where it stands.
 | Top global route | no overflow | 0 overflow, 23.5% of the resources used | t-grt-20 | met |
 | Top detailed route and LVS | clean | 0 router violations; 40 nets open where antenna diodes were moved after routing | t-route-2, t-eco-1, t-signoff-1 | open |
 | Static IR drop per rail, 1.25 x power virus | 2% (0.8% per level at 1.0 x) | partition 0.123% (VDD) and 0.101% (VSS); top 0.848% (VDD) and 3.382% (VSS) at the north band's east end, all at 1.0 x | g-signoff-6, t-signoff-1 | open |
-| IR drop at clock-tree cells | 1.5% (1.2% flat, 0.4% in a partition, at 1.0 x) | worst partition drops are at clock buffers, 0.123%; flat not run | g-signoff-6 | open |
+| IR drop at clock-tree cells | 1.5% (1.2% flat, 0.4% in a partition, at 1.0 x) | flat check: partition 0.324% (VDD) and 0.348% (VSS); top and flat 3.702% (VDD) and 17.894% (VSS) at tap 16's buffers | t-signoff-1, flat IR check | open |
 | Power virus, one partition | none | 31.05 mW | g-signoff-6 | recorded |
 | Latency, sample in to corrected out | 16 cycles, fixed | 15 cycles, every word | bench `+test=workload` | met on RTL |
 | Throughput | 4.0 cycles per word | 4.00 | bench `+test=workload` | met on RTL |
