@@ -7,6 +7,7 @@
 
 include flow/flow.mk
 include flow/late.mk
+include flow/layout_picture.mk
 include tests/checks.mk
 include tests/scan.mk
 include tests/flat.mk
@@ -46,7 +47,7 @@ ci-early: $(GROUP)/gpl.odb $(GROUP)/xtc_group.lef $(TOP)/synth.v
 	$(SIGNOFF_RUN) signoff/xtc_group.toml --early $(GROUP)/gpl.odb --out $(CI)/early_xtc_group
 	$(SIGNOFF_RUN) signoff/xtc_top.toml   --early $(TOP)/synth.v   --out $(CI)/early_xtc_top
 
-ci-checks: check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-scan-bad check-tm2-bad
+ci-checks: check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad check-scan-bad check-tm2-bad
 
 # Chains are stitched at global placement, which is as far as CI places
 ci-checks: SCAN_GROUP_DB = $(GROUP)/gpl.odb
@@ -92,7 +93,7 @@ signoff-top: $(TOP)/final.gds $(GROUP)/views/xtc_group.lef
 
 # Scan chains are traced on the routed layouts
 SIGNOFF_SCRIPTS := check-final-group check-final-top check-scan check-scan-bad \
-    check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad \
+    check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad \
     check-flat-timing check-flat-timing-bad check-flat-ir check-flat-ir-bad check-clock-tree check-clock-tree-bad \
     check-tm2-top check-tm2-bad
 
@@ -100,7 +101,7 @@ signoff-scripts:
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_GROUP_DB=$(GROUP)/eco.odb SCAN_TOP_DB=$(TOP)/eco.odb
 
 # The routed layouts against the floorplan targets: utilization, pins,
-# macros and routing layers
+# macros, routing layers and spare clusters
 check-final-group: export LEVEL := xtc_group
 check-final-group: export OUT   := $(GROUP)
 check-final-group: export STAGE := eco

@@ -540,6 +540,11 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
+# Spare flops are held from repair now that the tree has taken them
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 repair_design -slew_margin $plan(slew_margin_pct) -cap_margin $plan(cap_margin_pct)
 repair_timing -setup -setup_margin $plan(setup_margin_ns) -repair_tns 100 \
     -max_utilization $plan(${level}_max_util)

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage gpl
+load_stage spares
 set_routing_layers -signal $plan(${level}_min_layer)-$plan(${level}_max_layer)
 
 # Planned early macro clock

@@ -67,7 +67,12 @@ $(1)/gpl.stamp: $(1)/pdn.odb $(SETUP) flow/place.tcl constraints/$(2).sdc FORCE
 $(1)/gpl.odb: $(1)/gpl.stamp
 	$$(call run,gpl,$$(OPENROAD) flow/place.tcl)
 
-$(1)/placed.stamp: $(1)/gpl.odb $(SETUP) flow/detail.tcl $($(2)_placed_inputs) constraints/$(2).sdc FORCE
+$(1)/spares.stamp: $(1)/gpl.odb $(SETUP) flow/spares.tcl constraints/$(2).sdc FORCE
+	$$(stamp)
+$(1)/spares.odb: $(1)/spares.stamp
+	$$(call run,spares,$$(OPENROAD) flow/spares.tcl)
+
+$(1)/placed.stamp: $(1)/spares.odb $(SETUP) flow/detail.tcl $($(2)_placed_inputs) constraints/$(2).sdc FORCE
 	$$(stamp)
 $(1)/placed.odb: $(1)/placed.stamp
 	$$(call run,placed,$$(OPENROAD) flow/detail.tcl)
@@ -83,11 +88,12 @@ $(1)/picture.stamp: $(1)/placed.odb $($(2)_picture_inputs) $(SETUP) flow/picture
 $(1)/placed.png: $(1)/picture.stamp
 	$$(call run,picture,$$(OPENROAD) flow/picture.tcl)
 
-.PHONY: synth-$(3) floorplan-$(3) pdn-$(3) gpl-$(3) place-$(3) check-$(3) picture-$(3)
+.PHONY: synth-$(3) floorplan-$(3) pdn-$(3) gpl-$(3) spares-$(3) place-$(3) check-$(3) picture-$(3)
 synth-$(3):     $(1)/synth.v
 floorplan-$(3): $(1)/floorplan.odb
 pdn-$(3):       $(1)/pdn.odb
 gpl-$(3):       $(1)/gpl.odb
+spares-$(3):    $(1)/spares.odb
 place-$(3):     $(1)/placed.odb
 check-$(3):     $(1)/check.txt
 picture-$(3):   $(1)/placed.png
@@ -156,14 +162,15 @@ early-top: $(TOP)/placed.odb
 	$(call top_views,$(if $(wildcard $(GROUP)/views/xtc_group.lef),$(GROUP)/views,$(GROUP)))
 	signoff run signoff/xtc_top.toml --early $(TOP)/placed.odb --out build/signoff-early/xtc_top
 
-# CI: the partition through global placement, held to the floorplan targets
+# CI: the partition through global placement and its spares, held to the
+# floorplan targets
 .PHONY: ci-flow
-ci-flow: $(GROUP)/gpl.odb
-	$(MAKE) --no-print-directory check-gpl-group
+ci-flow: $(GROUP)/spares.odb
+	$(MAKE) --no-print-directory check-spares-group
 
-.PHONY: check-gpl-group
-check-gpl-group: export LEVEL := xtc_group
-check-gpl-group: export OUT   := $(GROUP)
-check-gpl-group: export STAGE := gpl
-check-gpl-group:
-	$(call run,check_gpl,$(OPENROAD) tests/check_floorplan.tcl)
+.PHONY: check-spares-group
+check-spares-group: export LEVEL := xtc_group
+check-spares-group: export OUT   := $(GROUP)
+check-spares-group: export STAGE := spares
+check-spares-group:
+	$(call run,check_spares,$(OPENROAD) tests/check_floorplan.tcl)

@@ -101,3 +101,42 @@ proc top_outline {group_w group_h north south west} {
     return [dict create channel $channel north_h $north_h south_h $south_h west_w $west_w \
         core_w $core_w core_h $core_h die_w $die_w die_h $die_h aspect [expr {$die_w / $die_h}]]
 }
+
+# Spare clusters
+# Every cluster holds the same cells, so that a metal-only patch can be
+# planned cluster by cluster. Each entry gives the kind, the cell, the count
+# and the tie that holds its inputs. The flop's reset input is tied high
+# with the NAND and AOI inputs, which fills one tie-high cell to the kit's
+# fanout limit of 8, and two tie-low cells take the other 15 inputs. The
+# flop's clock pin is on the clock tree.
+set plan(spare_mix) {
+    nand2   sg13g2_nand2_1   2  high
+    nor2    sg13g2_nor2_1    2  low
+    inv     sg13g2_inv_1     2  low
+    aoi21   sg13g2_a21oi_1   1  high
+    oai21   sg13g2_o21ai_1   1  low
+    mux2    sg13g2_mux2_1    1  low
+    buf2    sg13g2_buf_2     1  low
+    buf4    sg13g2_buf_4     1  low
+    flop    sg13g2_dfrbpq_1  1  low
+}
+set plan(spare_tie_fanout)  8
+set plan(spare_reach_um)    200.0
+set plan(spare_drift_um)    10.0
+set plan(spare_area_pct)    2.0
+set plan(spare_spread_um)   20.0
+set plan(spare_grid_um)     20.0
+
+# Registers whose logic is first in line for a patch, covered in this order
+# before the rest of each level
+set plan(xtc_group_spare_units) {
+    lms_update     {port_b_data* error_*}
+    port_b         {u_port_b.*}
+    update_base    {u_update.base*}
+}
+set plan(xtc_top_spare_units) {
+    sequencer      {u_sequencer/*}
+    register_decode {u_register_decoder/*}
+    monitors       {*u_monitor/*}
+    bist           {u_bist/*}
+}

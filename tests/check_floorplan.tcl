@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. flow plan.tcl]
 
 set level $::env(LEVEL)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set legal [expr {$stage ni {gpl spares}}]
 read_db $::env(OUT)/$stage.odb
 
 set block  [ord::get_db_block]
@@ -140,7 +141,7 @@ if {$level eq "xtc_group"} {
         if {!$covered} {
             fail "the pin side of $name has no keep-out"
         }
-        if {$stage eq "gpl"} continue
+        if {!$legal} continue
         set y1 [expr {min([$box yMin] - $halo_side, [lindex $strip 1])}]
         set y2 [expr {max([$box yMax] + $halo_side, [lindex $strip 3])}]
         foreach cell [$block getInsts] {
@@ -300,6 +301,153 @@ foreach a $straps {
     }
 }
 puts "TopMetal2: [llength $straps] strap segments, [llength $keepouts] keep-outs"
+
+# ============================================================================
+#  Spare clusters
+# ============================================================================
+
+# Each cluster holds the plan's mix and its own ties, stands within the
+# spread of its centre, and leaves its outputs open. Every register lies
+# within reach of a cluster, with the drift that legalizing allows, and the
+# spares take no more than the plan's share of the final cell area. Spares
+# are placed after global placement, so the stage that places chains has
+# none to count.
+set spare_counts {}
+set spare_cells  {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} continue
+    dict lappend spare_cells [scan $cluster %d] $inst
+    dict incr spare_counts "[scan $cluster %d] $kind"
+}
+
+# Expected ties, from the inputs of the mix
+set expected {}
+set tied(high) 0
+set tied(low)  0
+foreach {kind cell count value} $plan(spare_mix) {
+    dict set expected $kind $count
+    foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$mterm getName]
+        if {$pin eq "CLK"} continue
+        incr tied([expr {$pin eq "RESET_B" ? "high" : $value}]) $count
+    }
+}
+dict set expected tiehi [expr {($tied(high) + $plan(spare_tie_fanout) - 1) / $plan(spare_tie_fanout)}]
+dict set expected tielo [expr {($tied(low) + $plan(spare_tie_fanout) - 1) / $plan(spare_tie_fanout)}]
+
+set spare_area 0.0
+set centres    {}
+if {$stage ne "gpl" && ![dict size $spare_cells]} {
+    fail "no spare clusters"
+}
+foreach cluster [lsort -integer [dict keys $spare_cells]] {
+    set cells [dict get $spare_cells $cluster]
+    dict for {kind count} $expected {
+        set found [expr {[dict exists $spare_counts "$cluster $kind"] ? [dict get $spare_counts "$cluster $kind"] : 0}]
+        if {$found != $count} {
+            fail "spare cluster $cluster holds $found $kind, the plan $count"
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set spare_area [expr {$spare_area + [area $box]}]
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend centres [list $cx $cy]
+    set spread 0.0
+    foreach x $xs y $ys {
+        set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$spread > $plan(spare_spread_um)} {
+        fail [format "spare cluster %d spreads %.1f um from its centre, the plan allows %.1f" $cluster $spread $plan(spare_spread_um)]
+    }
+
+    foreach inst $cells {
+        set name [$inst getName]
+        set tie  [string match *_tie* $name]
+        set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+        if {![$inst isDoNotTouch] && !($flop && $stage in {spares placed})} {
+            fail "spare $name is not held from repair"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$tie} {
+                    if {$net eq "NULL" || [$net getITermCount] - 1 > $plan(spare_tie_fanout)} {
+                        fail "spare tie $name drives [expr {$net eq "NULL" ? 0 : [$net getITermCount] - 1}] inputs"
+                        continue
+                    }
+                    foreach load [$net getITerms] {
+                        if {![string match [format "spare_%02d_*" $cluster] [[$load getInst] getName]]} {
+                            fail "spare tie $name drives [$load getName] outside its cluster"
+                        }
+                    }
+                } elseif {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                    fail "spare output $name/$pin is connected"
+                }
+            } elseif {$pin eq "CLK"} {
+                if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+                    fail "spare flop $name/CLK is not on the clock"
+                }
+            } else {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+                    }
+                }
+                if {![string match [format "spare_%02d_tie*" $cluster] $driver]} {
+                    fail "spare input $name/$pin is not tied in its cluster"
+                }
+            }
+        }
+    }
+}
+
+# Reach from every register of the level
+set reach [expr {$plan(spare_reach_um) + $plan(spare_drift_um)}]
+set worst 0.0
+set far   0
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        set worst [expr {max($worst, $nearest)}]
+        if {$nearest > $reach} {
+            incr far
+            if {$far <= 5} {
+                fail [format "register %s lies %.0f um from the nearest spare cluster" [$inst getName] $nearest]
+            }
+        }
+    }
+}
+if {$far > 5} {
+    fail "[expr {$far - 5}] more registers out of reach of a spare cluster"
+}
+
+set share [expr {100.0 * $spare_area / $cell_area}]
+puts [format "spares: %d clusters, %.0f um2, %.2f%% of %.0f um2 of cells, worst register %.0f um from a cluster" \
+    [llength $centres] $spare_area $share $cell_area $worst]
+if {$stage eq "eco" && $share > $plan(spare_area_pct)} {
+    fail [format "spares take %.2f%% of the cell area, the plan allows %.1f%%" $share $plan(spare_area_pct)]
+}
 
 # ============================================================================
 #  Scan chains

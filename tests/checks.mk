@@ -84,3 +84,20 @@ check-floorplan-bad: build/xtc_group/gpl.odb tests/cases/floorplan_bad.tcl tests
 	grep -v ROW_ $(FLOORPLAN_BAD)/check.log | grep "^FAIL"
 	grep -q "^FAIL the pin side of .* has no keep-out" $(FLOORPLAN_BAD)/check.log
 	grep -q "^FAIL .*cor_data\[3\] is on the south edge" $(FLOORPLAN_BAD)/check.log
+
+# Spare clusters on the partition's spare stage
+SPARES_BAD := $(CHECKS)/spares_bad
+
+.PHONY: check-spares-bad
+check-spares-bad: build/xtc_group/spares.odb tests/cases/spares_bad.tcl tests/check_floorplan.tcl
+	@mkdir -p $(SPARES_BAD)
+	GOOD=build/xtc_group OUT=$(SPARES_BAD) openroad -no_init -exit tests/cases/spares_bad.tcl \
+	    > $(SPARES_BAD)/make.log 2>&1
+	! LEVEL=xtc_group OUT=$(SPARES_BAD) STAGE=spares openroad -no_init -exit tests/check_floorplan.tcl \
+	    > $(SPARES_BAD)/check.log 2>&1
+	grep "^FAIL" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare cluster 3 holds 1 nand2, the plan 2" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare cluster 5 spreads" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare output spare_07_inv_0/Y is connected" $(SPARES_BAD)/check.log
+	grep -q "^FAIL register .* from the nearest spare cluster" $(SPARES_BAD)/check.log
+	grep -q "^FAIL spare spare_11_buf2_0 is not held from repair" $(SPARES_BAD)/check.log
