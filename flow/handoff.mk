@@ -80,7 +80,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 # Netlists
 $(2)/handoff_netlists.stamp: $(2)/eco.odb $(3) $(SETUP) flow/handoff.tcl FORCE
 	$$(stamp)
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(2)/handoff_netlists.stamp
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v $(HANDOFF)/$(1)/$(1)_spares.csv &: $(2)/handoff_netlists.stamp
 	$$(call handoff_run,handoff_netlists,HANDOFF_STEP=netlists)
 
 # Constraints of each mode
@@ -146,13 +146,13 @@ handoff_entries = $(foreach file,$(1),$(file):$(2):$(3))
 GROUP_HANDOFF := \
     $(call handoff_entries,xtc_group.gds,flow/stream.py,gds-group) \
     $(call handoff_entries,xtc_group.lef $(foreach corner,$(HANDOFF_CORNERS),xtc_group_$(corner).lib xtc_group_$(corner).spef),flow/views.tcl,views-group) \
-    $(call handoff_entries,xtc_group.v xtc_group_power.v $(foreach mode,$(HANDOFF_MODES),xtc_group_$(mode).sdc),flow/handoff.tcl,handoff-group) \
+    $(call handoff_entries,xtc_group.v xtc_group_power.v xtc_group_spares.csv $(foreach mode,$(HANDOFF_MODES),xtc_group_$(mode).sdc),flow/handoff.tcl,handoff-group) \
     $(call handoff_entries,$(addprefix signoff/,report.json $(SIGNOFF_REPORTS)),signoff,signoff-group) \
     $(call handoff_entries,ir/ir_xtc_group_VDD.png ir/ir_xtc_group_VSS.png,tests/flat_ir.py,ir-maps)
 
 TOP_HANDOFF := \
     $(call handoff_entries,xtc_top.gds,flow/stream.py,gds-top) \
-    $(call handoff_entries,xtc_top.lef xtc_top.v xtc_top_power.v $(foreach corner,$(HANDOFF_CORNERS),xtc_top_$(corner).lib xtc_top_$(corner).spef) \
+    $(call handoff_entries,xtc_top.lef xtc_top.v xtc_top_power.v xtc_top_spares.csv $(foreach corner,$(HANDOFF_CORNERS),xtc_top_$(corner).lib xtc_top_$(corner).spef) \
         $(foreach mode,$(HANDOFF_MODES),xtc_top_$(mode).sdc),flow/handoff.tcl,handoff-top) \
     $(call handoff_entries,$(addprefix signoff/,report.json $(SIGNOFF_REPORTS)),signoff,signoff-top) \
     $(call handoff_entries,$(addprefix ir/,$(filter-out ir_xtc_group_%,$(IR_MAP_NAMES)) flat_ir.txt),tests/flat_ir.py,ir-maps)

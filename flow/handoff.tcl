@@ -24,6 +24,30 @@ if {$step eq "netlists"} {
     read_db $out/eco.odb
     write_verilog -remove_cells $fillers $handoff/$level.v
     write_verilog -remove_cells $fillers -include_pwr_gnd $handoff/${level}_power.v
+
+    # Spare clusters, centre and outline in the level's coordinates
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} continue
+        set box [$inst getBBox]
+        dict lappend boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set handle [open $handoff/${level}_spares.csv w]
+    puts $handle "cluster,cells,x_um,y_um,x_min_um,y_min_um,x_max_um,y_max_um"
+    foreach cluster [lsort [dict keys $boxes]] {
+        set list [dict get $boxes $cluster]
+        set x1 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 0}]]
+        set y1 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 1}]]
+        set x2 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 2}]]
+        set y2 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 3}]]
+        puts $handle [format "%s,%d,%.2f,%.2f,%.2f,%.2f,%.2f,%.2f" $cluster [llength $list] \
+            [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}] \
+            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+    }
+    close $handle
+    if {![dict size $boxes]} { error "handoff: no spare clusters in $level" }
 }
 
 # ============================================================================
