@@ -88,6 +88,27 @@ set hold_margin_ns  0.05
 if {$level eq "xtc_top"} {
     set hold_margin_ns 0.12
 }
+# Slow drivers on failing setup paths
+# Setup repair here only resizes, and its buffering fails on extracted nets
+# (RSZ-0075). So a gate whose output slews over 1.0 ns on a path short of
+# the margin at the round's start grows one size after the repair, and one
+# that cannot grow gets a buffer beside it that takes all its loads.
+# Resizing alone left an o21ai_1 on 0.14 pF at 2.1 ns of slew, and the
+# partition -0.149 ns short after the last round (g-route-16). Drivers
+# picked after the repair missed one that the reroute took to -0.011 ns.
+# The last round adds no net, since no later round would see its wire.
+set slow_drivers {}
+if {$mode eq "func" && $design_repair} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+            set pin [get_pins [$iterm getName]]
+            if {[get_property $pin slew_max] <= 1.0 || [get_property $pin slack_max] >= $setup_margin_ns} continue
+            lappend slow_drivers $iterm
+        }
+    }
+}
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal \
@@ -202,6 +223,32 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $macro_buffers buffers at macro pins"
+
+# Slow drivers found at the start
+set slow_buffers 0
+foreach iterm $slow_drivers {
+    set driver [$iterm getInst]
+    set larger [next_size [$driver getMaster] 1]
+    if {$larger ne ""} {
+        $driver swapMaster $larger
+        incr resized
+        continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins [$load getName]]
+        }
+    }
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr slow_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {$x / double([um 1.0])}] [expr {$y / double([um 1.0])}]] \
+        -buffer_name ${to}_slow_driver_$slow_buffers -net_name ${to}_slow_driver_net_$slow_buffers
+}
+puts "eco: [llength $slow_drivers] slow drivers on failing paths, $slow_buffers buffered"
+
 puts "eco: $resized cells resized for slew and load"
 report_stage eco_repair
 
