@@ -135,6 +135,23 @@ proc next_size {master step} {
     return [[ord::get_db] findMaster $stem[lindex $sizes $index]]
 }
 
+# A buffer beside a driver pin that takes every load of its net. Without
+# its own names insert_buffer crashed (signal 11 in makeNewInstName).
+proc buffer_loads {driver name} {
+    set loads {}
+    foreach load [[$driver getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins [$load getName]]
+        }
+    }
+    if {![llength $loads]} { return 0 }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {$x / double([um 1.0])}] [expr {$y / double([um 1.0])}]] \
+        -buffer_name $name -net_name ${name}_net
+    return 1
+}
+
 proc design_rule_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -176,21 +193,10 @@ foreach pin_name [design_rule_pins] {
     # A macro output that drives more than its limit gets a buffer beside
     # its pin, because shrinking a load left macro 2's B_DOUT[3] at 64.38 fF
     # against 64 (g-signoff-9).
-    set loads {}
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads [get_pins [$load getName]]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            incr macro_buffers [buffer_loads $other ${to}_macro_output_[expr {$macro_buffers + 1}]]
         }
-    }
-    if {[llength $loads]} {
-        lassign [$iterm getAvgXY] found x y
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { lassign [$other getAvgXY] found x y }
-        }
-        incr macro_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-            -location [list [expr {$x / double([um 1.0])}] [expr {$y / double([um 1.0])}]] \
-            -buffer_name ${to}_macro_output_$macro_buffers -net_name ${to}_macro_output_net_$macro_buffers
     }
 }
 # The SRAM inputs allow 0.595 ns at the slow corner, and the reroute after
@@ -234,18 +240,7 @@ foreach iterm $slow_drivers {
         incr resized
         continue
     }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads [get_pins [$load getName]]
-        }
-    }
-    if {![llength $loads]} continue
-    lassign [$iterm getAvgXY] found x y
-    incr slow_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-        -location [list [expr {$x / double([um 1.0])}] [expr {$y / double([um 1.0])}]] \
-        -buffer_name ${to}_slow_driver_$slow_buffers -net_name ${to}_slow_driver_net_$slow_buffers
+    incr slow_buffers [buffer_loads $iterm ${to}_slow_driver_[expr {$slow_buffers + 1}]]
 }
 puts "eco: [llength $slow_drivers] slow drivers on failing paths, $slow_buffers buffered"
 
