@@ -445,6 +445,17 @@ if {$far > 5} {
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "spares: %d clusters, %.0f um2, %.2f%% of %.0f um2 of cells, worst register %.0f um from a cluster" \
     [llength $centres] $spare_area $share $cell_area $worst]
+# The top's utilization counts its own cells over the core outside the
+# partitions
+if {$level eq "xtc_group"} {
+    set room  [area $core]
+    set fixed $block_area
+} else {
+    set room  [expr {[area $core] - $block_area}]
+    set fixed 0.0
+}
+puts [format "spares: utilization %.3f with the spares, %.3f without" \
+    [expr {($cell_area + $fixed) / $room}] [expr {($cell_area - $spare_area + $fixed) / $room}]]
 if {$stage eq "eco" && $share > $plan(spare_area_pct)} {
     fail [format "spares take %.2f%% of the cell area, the plan allows %.1f%%" $share $plan(spare_area_pct)]
 }
