@@ -37,9 +37,11 @@ proc overlaps {box x1 y1 x2 y2} {
 # ============================================================================
 
 # The starting figure, from the cell area that the floorplan measured, is
-# held to the target. Repair, ties and the tree then add up to 12 points.
+# held to the target. Repair, ties and the tree then add up to 12 points,
+# and the spare clusters their own share on top.
 set cell_area  0.0
 set block_area 0.0
+set level_spare_area 0.0
 set blocks     {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -48,13 +50,16 @@ foreach inst [$block getInsts] {
         lappend blocks $inst
     } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set level_spare_area [expr {$level_spare_area + [area [$inst getBBox]]}]
+        }
     }
 }
 if {$level eq "xtc_group"} {
     set start_area [[odb::dbDoubleProperty_find $block start_cell_area] getValue]
     set start [expr {($start_area + $block_area) / [area $core]}]
     set util  [expr {($cell_area + $block_area) / [area $core]}]
-    set checked [list $level $start $util $plan(group_util)]
+    set checked [list $level $start $util $plan(group_util) [expr {$level_spare_area / [area $core]}]]
 } else {
     # Each region of the top, by its fence and the cells fenced in it
     set checked {}
@@ -65,24 +70,30 @@ if {$level eq "xtc_group"} {
             set box_area [expr {$box_area + [area $box]}]
         }
         set member_area 0.0
+        set spare_share 0.0
         foreach group [$region getGroups] {
             foreach inst [$group getInsts] {
                 set member_area [expr {$member_area + [area [$inst getBBox]]}]
+                if {[string match spare_* [$inst getName]]} {
+                    set spare_share [expr {$spare_share + [area [$inst getBBox]]}]
+                }
             }
         }
         set start_area [[odb::dbDoubleProperty_find $block "start_area_$name"] getValue]
-        lappend checked $name [expr {$start_area / $box_area}] [expr {$member_area / $box_area}] $plan(top_util)
+        lappend checked $name [expr {$start_area / $box_area}] [expr {$member_area / $box_area}] $plan(top_util) \
+            [expr {$spare_share / $box_area}]
     }
-    if {[llength $checked] != 40} {
-        fail "[expr {[llength $checked] / 4}] regions, the plan holds 10"
+    if {[llength $checked] != 50} {
+        fail "[expr {[llength $checked] / 5}] regions, the plan holds 10"
     }
 }
-foreach {name start util target} $checked {
-    puts [format "utilization of %s %.3f at the start, %.3f now, target %.2f" $name $start $util $target]
+foreach {name start util target spares} $checked {
+    puts [format "utilization of %s %.3f at the start, %.3f now with %.3f of spares, target %.2f" \
+        $name $start $util $spares $target]
     if {$start > $target + 0.01} {
         fail [format "starting utilization of %s %.3f is above the target %.2f" $name $start $target]
     }
-    if {$util > $target + 0.12} {
+    if {$util > $target + 0.12 + $spares} {
         fail [format "utilization of %s has grown to %.3f" $name $util]
     }
 }
