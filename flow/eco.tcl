@@ -228,6 +228,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Macro output loads
+# report_check_types -violators left out macro 4's A_DOUT[22] at 64.99 fF
+# against the SRAM's 64 fF, which sign-off then failed (g-route-16). Every
+# macro output is therefore read from its net, and one above 90% of the
+# limit gets a buffer beside its pin.
+foreach pin [get_pins -quiet -hierarchical *u_macro/?_DOUT*] {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+        error "eco: no load read for [get_full_name $pin]"
+    }
+    if {$load > 0.9 * 0.064} {
+        set name  [get_full_name $pin]
+        set slash [string last / $name]
+        set inst  [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
+        set iterm [$inst findITerm [string range $name $slash+1 end]]
+        incr macro_buffers [buffer_loads $iterm ${to}_macro_output_[expr {$macro_buffers + 1}]]
+    }
+}
 puts "eco: $macro_buffers buffers at macro pins"
 
 # Slow drivers found at the start
