@@ -37,15 +37,25 @@ if {[info exists ::env(GROUP_LENGTHS)]} {
 #  Flops
 # ============================================================================
 
-set flops 0
+# Spare flops stay out of the chains, so each must be a plain flop
+set flops       0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^sg13g2_s?df} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        if {[$master findMTerm SCD] ne "NULL"} {
+            fail "spare [$inst getName] is a scan flop"
+        }
+        continue
+    }
     incr flops
     if {[$master findMTerm SCD] eq "NULL"} {
         fail "[$inst getName] is not a scan flop"
     }
 }
+puts "flops: $flops to chain, $spare_flops spare flops left out"
 
 # ============================================================================
 #  Chain tracing
