@@ -172,3 +172,12 @@ $(HANDOFF)/xtc_top/MANIFEST: $(call handoff_views,xtc_top,$(TOP_HANDOFF)) flow/m
 
 handoff-group: $(HANDOFF)/xtc_group/MANIFEST
 handoff-top:   $(HANDOFF)/xtc_top/MANIFEST
+
+# ============================================================================
+#  Spare tables for the integration notes
+# ============================================================================
+
+.PHONY: spare-tables
+spare-tables: $(HANDOFF)/xtc_group/xtc_group_spares.csv $(HANDOFF)/xtc_top/xtc_top_spares.csv
+	@mkdir -p doc/spares
+	cp $^ doc/spares/

@@ -17,7 +17,7 @@ ACTIVITY_OUT ?= $(or $(SIGNOFF_OUT),build/signoff-full)
 
 # Whole runs of the layouts in build/, named in the excerpt. Set them anew
 # after every whole sign-off run.
-ACTIVITY_RUNS ?= xtc_group=g-signoff-13 xtc_top=t-signoff-6
+ACTIVITY_RUNS ?= xtc_group=g-signoff-15 xtc_top=t-signoff-7
 
 .PHONY: activity activity-excerpt activity-bad
 
