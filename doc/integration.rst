@@ -27,19 +27,20 @@ Table 1 gives the main figures of the block.
    ================================ ================================= ===============
    Item                             Value                             Run
    ================================ ================================= ===============
-   Outline                          6180.48 x 1236.06 um, 7.639 mm2   t-signoff-6
-   Aspect                           5.000                             t-signoff-6
+   Outline                          6180.48 x 1236.06 um, 7.639 mm2   t-signoff-7
+   Aspect                           5.000                             t-signoff-7
    Supply                           1.20 V, one domain (VDD, VSS)
    Signal pins                      402
    Supply taps                      5 a rail on TopMetal2
    clk_core                         133 MHz, 20 MHz in scan shift
    clk_reg                          20 MHz, asynchronous to clk_core
-   Power, power-virus window        388.93 mW, typical corner (est.)  t-signoff-6
+   Power, power-virus window        390.42 mW, typical corner (est.)  t-signoff-7
    Top routing layer                TopMetal2
    ================================ ================================= ===============
 
 Both levels gave SIGNOFF PASS in the final run of Table 11, and the project's
-own scripts passed on the same layouts. Section 9 lists the known limits.
+own scripts passed on the same layouts, the scan checks in a second run with a
+corrected chain trace (section 7). Section 9 lists the known limits.
 
 2 Pins
 ======
@@ -114,13 +115,13 @@ each output. A chip driver or load far from these must be timed again.
 Each budget counts from the mean clock arrival at the block's own registers,
 not from the clock pin. Table 4 gives that arrival as sign-off measured it.
 
-.. table:: Table 4. Mean clock arrival at the block's registers (t-signoff-6)
+.. table:: Table 4. Mean clock arrival at the block's registers (t-signoff-7)
 
    ========== ========== ========== ==========
    Clock      Slow       Typical    Fast
    ========== ========== ========== ==========
-   clk_core   3.436 ns   2.253 ns   1.584 ns
-   clk_reg    0.971 ns   0.606 ns   0.391 ns
+   clk_core   3.558 ns   2.358 ns   1.669 ns
+   clk_reg    1.017 ns   0.633 ns   0.406 ns
    ========== ========== ========== ==========
 
 3 Supply
@@ -168,22 +169,22 @@ Table 6 gives the load that the block puts on the chip grid.
    ===================================== ===================== ===============
    Item                                  Value                 Run
    ===================================== ===================== ===============
-   Power, power-virus window (est.)      388.93 mW             t-signoff-6
-   Of which in the four partitions       356.50 mW             t-signoff-6
-   Mean current a tap, 1.0 x (est.)      65 mA                 t-signoff-6
-   Mean current a tap, 1.25 x (est.)     81 mA                 t-signoff-6
-   Largest current in one grid element   44.5 mA VDD           t-signoff-6
-                                         39.3 mA VSS
-   Drop in a partition, 1.0 x, VDD, VSS  0.142%, 0.103%        g-signoff-13
-   Drop at the top, 1.0 x, VDD, VSS      0.516%, 0.402%        t-signoff-6
-   Drop flat, 1.25 x, VDD, VSS           0.659%, 0.502%        t-eco-8
-   Drop flat at clock-tree cells, 1.25 x 0.659%, 0.502%        t-eco-8
+   Power, power-virus window (est.)      390.42 mW             t-signoff-7
+   Of which in the four partitions       357.80 mW             t-signoff-7
+   Mean current a tap, 1.0 x (est.)      65 mA                 t-signoff-7
+   Mean current a tap, 1.25 x (est.)     81 mA                 t-signoff-7
+   Largest current in one grid element   44.7 mA VDD           t-signoff-7
+                                         39.4 mA VSS
+   Drop in a partition, 1.0 x, VDD, VSS  0.129%, 0.086%        g-signoff-15
+   Drop at the top, 1.0 x, VDD, VSS      0.500%, 0.376%        t-signoff-7
+   Drop flat, 1.25 x, VDD, VSS           0.645%, 0.470%        t-eco-10
+   Drop flat at clock-tree cells, 1.25 x 0.645%, 0.470%        t-eco-10
    ===================================== ===================== ===============
 
 The mean tap current is the block's power at 1.20 V shared evenly among five
 taps. The solver does not report the share of each tap. The flat figures come
-from the project's flat script, which solved the layouts of g-route-15 and
-t-eco-8 with the power that sign-off measured on them. Their limits are 2% for
+from the project's flat script, which solved the layouts of g-route-17 and
+t-eco-10 with the power that sign-off measured on them. Their limits are 2% for
 every cell and 1.5% for clock-tree cells.
 
 Any chip shape on TopMetal2 wider than 5 um must keep 5 um from the block's
@@ -223,7 +224,7 @@ inputs on ``clk_core``, with the 20 ns budget of the scan inputs.
 ``clk_core`` enters at the centre of the south edge and feeds both the top's
 registers and the four partitions. The block's own tree gives the arrivals of
 Table 4, and at the slow corner every ``clk_core`` register of the flat design
-lies between 3.330 and 4.352 ns after the pin (g-route-15, t-eco-8). The
+lies between 2.997 and 3.958 ns after the pin (g-route-17, t-eco-10). The
 clock trees are described in the Atikokan-XTC Specification, section 5.1.
 
 5 Test mode and scan
@@ -247,7 +248,7 @@ stitches the chains after global placement in the order of the layout, so
 their lengths and order belong to one layout, and test patterns must be made
 from the netlist of that run. Table 8 gives the lengths of the final run.
 
-.. table:: Table 8. Scan chains of g-route-15 and t-eco-8
+.. table:: Table 8. Scan chains of g-route-17 and t-eco-10
 
    ===== ============ ================ ===========
    Chain Partition    Top flops        Length
@@ -262,9 +263,11 @@ from the netlist of that run. Table 8 gives the lengths of the final run.
    7     u_group3, 1  576              2039
    ===== ============ ================ ===========
 
-The project's shift simulation passed on these layouts. It shifted the eight
-chains of the top and the two chains of a partition alone, 10 chains in 2174
-cycles. No test patterns have been generated.
+The spare flops, 28 in a partition and 46 at the top, are on no chain. The
+project's chain trace and shift simulation passed on these layouts in the
+second run of section 7. The simulation shifted the eight chains of the top
+and the two chains of a partition alone, 10 chains in 2174 cycles. No test
+patterns have been generated.
 
 6 Keep-outs and routing layers
 ==============================
@@ -309,23 +312,30 @@ taken on other files than those handed off. Table 10 lists the views.
                            pins
    SPEF                    each level                              slow, typical, fast
    SDC                     each level                              func, shift
+   Spare list              spare clusters of each level (section
+                           10)
    Reports                 sign-off reports of each level
    Manifest                every file of the level's set
    ======================= ======================================= ===================
 
 The figures in these notes come from the final run of Table 11, which ran
-``make -j2 signoff`` from an empty build at commit f22e254. It built both
+``make -j2 signoff`` from an empty build at commit 039ba43. It built both
 levels from RTL to GDS, ran sign-off on each, and ran the project's own
-scripts on the same layouts. The partition's layout and figures are those of
-g-route-13 and g-signoff-10, which it reproduced.
+scripts on the same layouts. In that run the scan chain trace failed on the
+partition's 28 spare flops, which it counted as flops on no chain, so the
+top's trace and the shift simulation did not run and make ended with an
+error. Every other script passed. Commit 709fcd5 changes only the trace,
+which now counts the spare flops apart and requires each to be a plain flop.
+The project's scripts were then run again on the same layouts, and all of
+them passed.
 
 .. table:: Table 11. Runs behind the figures
 
    ========= ===================== ============= ========== ==========================
    Level     Layout                Sign-off      Commit     Outcome
    ========= ===================== ============= ========== ==========================
-   xtc_group g-route-15            g-signoff-13  f22e254    SIGNOFF PASS, 29 checks
-   xtc_top   t-route-8, t-eco-8    t-signoff-6   f22e254    SIGNOFF PASS, 30 checks
+   xtc_group g-route-17            g-signoff-15  039ba43    SIGNOFF PASS, 29 checks
+   xtc_top   t-route-10, t-eco-10  t-signoff-7   039ba43    SIGNOFF PASS, 30 checks
    ========= ===================== ============= ========== ==========================
 
 8 Figures that rest on estimates
@@ -342,7 +352,7 @@ on scaled parasitics, and marks each as an estimate.
    Top timing, every mode and corner   each partition as the timing model of its routed
                                        layout, so the top's slack is an estimate. The
                                        project's flat timing covers the whole hierarchy.
-   Top static drop                     each partition as its own run's 89.12 mW spread
+   Top static drop                     each partition as its own run's 89.45 mW spread
                                        over its supply pins
    Power of both levels                typical corner only, with the SRAM's power from its
                                        typical Liberty model and activity from a simulation
@@ -358,18 +368,19 @@ on scaled parasitics, and marks each as an estimate.
 9 Known limits
 ==============
 
-The final run closed every miss of the earlier runs. Table 13 lists the limits
-that remain on what its checks cover.
+The final run closed every miss of the earlier runs, the scan checks in the
+second run of section 7. Table 13 lists the limits that remain on what its
+checks cover.
 
 .. table:: Table 13. Known limits
 
    ================================== ============================================ ============
    Item                               Limit                                        Run
    ================================== ============================================ ============
-   Power and static drop              typical corner only, so every power, tap     t-signoff-6,
-                                      current and drop figure is an estimate       g-signoff-13
+   Power and static drop              typical corner only, so every power, tap     t-signoff-7,
+                                      current and drop figure is an estimate       g-signoff-15
                                       (section 8)
-   Control mutants of the partition   14 of 20 caught, 70%, exactly at the limit.  g-signoff-13
+   Control mutants of the partition   14 of 20 caught, 70%, exactly at the limit.  g-signoff-15
                                       The six survivors (92, 94, 102, 105, 106
                                       and 109) are analysed in the run record
                                       Closure of Both Levels, section 4. A
@@ -378,26 +389,62 @@ that remain on what its checks cover.
                                       rule on idle macro pins that the
                                       specification does not give.
    Partition timing views             hold at the partition's input pins reads up  t-eco-7,
-                                      to 0.07 ns better through the views than     t-eco-8
+                                      to 0.07 ns better through the views than     t-eco-10
                                       flat. The top's ECO repairs hold with a
                                       0.12 ns margin to cover it, and flat hold
-                                      is +0.062 ns at the fast corner.
-   Setup margin                       func setup at the slow corner is +0.010 ns   g-signoff-13,
-                                      in the partition and +0.090 ns at the top    t-signoff-6
-   Top antenna check                  the partitions' inputs are not checked,      t-signoff-6
+                                      is +0.069 ns at the fast corner.
+   Setup margin                       func setup at the slow corner is +0.180 ns   g-signoff-15,
+                                      in the partition and +0.021 ns at the top    t-signoff-7
+   Top antenna check                  the partitions' inputs are not checked,      t-signoff-7
                                       because the partition's abstract has no
                                       gate area
-   Top DRC and LVS                    the partitions are black boxes, checked at   t-signoff-6
+   Top DRC and LVS                    the partitions are black boxes, checked at   t-signoff-7
                                       their own level
-   Partition DRC and LVS              the SRAM is the kit's black box              g-signoff-13
-   Metal density                      not checked at either level                  t-signoff-6,
-                                                                                   g-signoff-13
-   Scan test                          test mode is timed at 20 MHz only, so        t-eco-8
+   Partition DRC and LVS              the SRAM is the kit's black box              g-signoff-15
+   Metal density                      not checked at either level                  t-signoff-7,
+                                                                                   g-signoff-15
+   Scan test                          test mode is timed at 20 MHz only, so        t-eco-10
                                       at-speed capture is not covered, and no
                                       test patterns exist (section 5)
+   Spare cells                        no test exercises them, since their outputs  g-route-17,
+                                      are open, and no metal-only change has been  t-eco-10
+                                      made with them. The top's spares take 1.91%
+                                      of its cell area, near the 2% allowed.
    Constraints                        the SDC files of both levels take the port
                                       reference from ``at_mean_arrival`` in the
                                       installed sign-off command's ``sdc.tcl``,
                                       so they can be read only where that
                                       installation is present
    ================================== ============================================ ============
+
+10 Spare cells
+==============
+
+Both levels carry clusters of spare cells for metal-only changes. Every
+cluster holds the same 15 cells: two NAND2, two NOR2, two inverters, an AOI21,
+an OAI21, a 2:1 mux, a buffer of drive 2 and one of drive 4, a flop with reset,
+a tie-high and two tie-low cells. The inputs are tied inside the cluster and
+the outputs are open. The flop's clock is on ``clk_core``, its data is tied
+low and its reset inactive, so it holds 0 once clocked. The reasons for the mix and the rules of
+placement are given in the Atikokan-XTC Specification, section 9.
+
+Spare instances are named ``spare_NN_KIND_K`` and the tie nets
+``spare_NN_high_K`` and ``spare_NN_low_K``, where ``NN`` is the cluster. In the
+block's netlist the partition's spares appear under each copy, as
+``u_group2/spare_05_mux2_0``. ``get_cells spare_*`` and ``get_cells
+u_group*/spare_*`` find them all. The hand-off holds each level's list of
+clusters, ``LEVEL_spares.csv``, with the centre and outline of each cluster in
+that level's coordinates. A partition's cluster lies in the block at its own
+coordinates plus the copy's lower left corner, which the Atikokan-XTC
+Specification gives in section 6, since the copies are unmirrored.
+
+Table 14 gives the clusters of a partition, and Table 15 those of the top,
+from the hand-off of the final run.
+
+.. csv-table:: Table 14. Spare clusters of xtc_group, um in the partition
+   :file: spares/xtc_group_spares.csv
+   :header-rows: 1
+
+.. csv-table:: Table 15. Spare clusters of xtc_top, um in the block
+   :file: spares/xtc_top_spares.csv
+   :header-rows: 1

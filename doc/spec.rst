@@ -345,9 +345,9 @@ flops, because the one size of ``sg13g2_slgcp_1`` reached 206 ps of slew at the
 typical corner with 8. An ungated flop hangs on a ``sg13g2_buf_2`` with at
 most 8 flops. The tree builder then balances the leaf drivers alone, so gated
 and ungated flops see the same tree, and each gate has the whole period for its
-enable. In the final build the top has 51 clock gates with 464 copies and 498
-leaf buffers (t-route-8), and a group has 8 clock gates with 559 copies and
-345 leaf buffers (g-route-15, as in g-route-13).
+enable. In the final build the top has 51 clock gates with 464 copies and 510
+leaf buffers (t-route-10), and a group has 8 clock gates with 559 copies and
+384 leaf buffers (g-route-17).
 
 The top's registers lie in two bands 1.1 mm apart and in the west block, and
 no buffer can stand over a partition. The register branch at the top is
@@ -357,11 +357,11 @@ channels, up and down each of them to the bands, along each band to the
 centre of every partition, and from there to its two quarters. That gives 16
 taps with the same stages on nearly the same wire, and the tree builder works
 only below the taps. The partitions' clock pins take a branch of the same
-shape down to the south band. Each group's registers lie about 2.10 ns behind
+shape down to the south band. Each group's registers lie about 1.85 ns behind
 its clock pin at the slow corner, which its timing view gives as the longest
 clock path, so the top's register branch is delayed until the partition pins
 lead the top's registers by that much. At the top the delay is a chain of
-``sg13g2_buf_4`` at the port, 10 of them in t-eco-8.
+``sg13g2_buf_4`` at the port, 9 of them in t-eco-10.
 
 Inside a group the tree builder balances the registers alone, and the SRAM
 clock pins hang on a branch of their own that the flow places. Its root stands
@@ -404,38 +404,44 @@ extracted layout of run g-route-13.
 Figure 1. SRAM clock branch of a group, arrival at each stage's output at the
 slow corner (g-route-13)
 
-The SRAM clock pins so lead the register mean by 0.81 ns (macro 3) to 1.07 ns
-(macro 0) at the slow corner, 0.99 ns on average. Macro 3's driver arrives
-0.15 to 0.26 ns after the other four. The project's clock report holds each
-copy's mean lead to 0.8 to 1.2 ns, and macro 3 alone comes near the lower
-bound. The pins' slew is 0.053 to 0.076 ns at the slow corner and 0.022 to
-0.036 ns at the fast corner, against the macro's limits of 0.5952 and 0.38 ns.
+In g-route-13 the SRAM clock pins so led the register mean by 0.81 ns
+(macro 3) to 1.07 ns (macro 0) at the slow corner, 0.99 ns on average, and
+macro 3's driver arrived 0.15 to 0.26 ns after the other four. In g-route-17
+the trim after the tree again set two copies behind the register root, and
+the trim at global route set one behind the macro root. After the last ECO
+round the flow's report gives a lead of 0.968 to 1.021 ns by pin at the slow
+corner, 0.989 ns on average, and the ten pins lie within 0.053 ns of each
+other. The project's clock report holds each copy's mean lead to 0.8 to
+1.2 ns. In g-signoff-15 the pins' slew is 0.049 to 0.054 ns at the slow
+corner and 0.022 to 0.024 ns at the fast corner, against the macro's limits
+of 0.5952 and 0.38 ns.
 
 Table 6 gives the arrivals across the hierarchy, measured by the project's
 clock report (``make check-clock-tree``) on the flat netlist of the layouts of
-g-route-15 and t-eco-8. Arrivals are late rising arrivals in func, and the
-spread is the latest less the earliest.
+g-route-17 and t-eco-10. Arrivals are late rising arrivals in func, and the
+spread is the latest less the earliest. The register counts include the
+spare flops, one in each spare cluster (section 9).
 
 .. table:: Table 6. Clock arrivals across the hierarchy, ns
 
    ===================================== ====== ============== ====== ============== ======
    Pins                                  Count  Slow mean      Spread Fast mean      Spread
    ===================================== ====== ============== ====== ============== ======
-   top registers on clk_core             3617   3.608          0.455  1.606          0.217
-   partition registers, each copy        2926   3.527 to 4.064 0.485  1.564 to 1.879 0.221
-   SRAM clock pins, lead on their copy   10     0.987 to 0.988 0.262  0.350          0.184
-   every clk_core register, flat         15,321 3.725          1.023  1.678          0.541
-   registers on clk_reg                  75     1.024          0.111  0.398          0.048
+   top registers on clk_core             3663   3.736          0.491  1.684          0.232
+   partition registers, each copy        2954   3.201 to 3.397 0.396  1.409 to 1.516 0.167
+   SRAM clock pins, lead on their copy   10     0.989          0.053  0.359          0.029
+   every clk_core register, flat         15,479 3.396          0.961  1.511          0.482
+   registers on clk_reg                  75     1.071          0.116  0.413          0.049
    ===================================== ====== ============== ====== ============== ======
 
-After routing, the registers of groups 0 and 1 arrive 0.07 to 0.08 ns before
-the top's registers on average at the slow corner, and those of groups 2 and 3
-arrive 0.31 and 0.46 ns after them, so the flat spread is 1.023 ns. The
-flow's own report, taken over every register of the top, gave the partition
-pins a lead of 2.04 ns after the tree and 1.82 ns after the last ECO round,
-1.53 to 2.05 ns by pin, against the 2.10 ns aimed at. Paths through the
-partition pins pass flat, with +1.168 ns of setup at the slow corner and
-+0.456 ns of hold at the fast corner.
+After routing, the registers of every group arrive before the top's
+registers on average at the slow corner, by 0.535 and 0.530 ns in groups 0
+and 1 and by 0.377 and 0.339 ns in groups 2 and 3, so the flat spread is
+0.961 ns. The flow's own report, taken over every register of the top, gave
+the partition pins a lead of 1.801 ns after the tree and 2.255 ns after the
+last ECO round, 2.161 to 2.337 ns by pin, against the 1.849 ns aimed at.
+Paths through the partition pins pass flat, with +0.444 ns of setup at the
+slow corner and +0.705 ns of hold at the fast corner.
 
 Sign-off measures each level on its own, against the mean of the midpoints of
 early and late arrival at every register. Table 7 gives its figures.
@@ -443,16 +449,16 @@ early and late arrival at every register. Table 7 gives its figures.
 .. table:: Table 7. Clock figures of sign-off
 
    ===================================== ======================= =======================
-   Figure                                xtc_group, g-signoff-13 xtc_top, t-signoff-6
+   Figure                                xtc_group, g-signoff-15 xtc_top, t-signoff-7
    ===================================== ======================= =======================
-   clk_core mean arrival, slow           2.510 ns                3.436 ns
-   clk_core mean arrival, typical        1.544 ns                2.253 ns
-   clk_core mean arrival, fast           1.000 ns                1.584 ns
-   clk_reg mean arrival, slow            n/a                     0.971 ns
-   Clock skew                            0.462 ns                0.433 ns
-   Skew at port registers, slow          0.274 ns                0.201 ns, 0.246 ns in
-                                                                 shift
-   Worst clock-pin slew, typical         120.9 ps                130.8 ps
+   clk_core mean arrival, slow           2.022 ns                3.558 ns
+   clk_core mean arrival, typical        1.252 ns                2.358 ns
+   clk_core mean arrival, fast           0.820 ns                1.669 ns
+   clk_reg mean arrival, slow            n/a                     1.017 ns
+   Clock skew                            0.377 ns                0.467 ns
+   Skew at port registers, slow          0.193 ns, 0.194 ns in   0.210 ns, 0.255 ns in
+                                         shift                   shift
+   Worst clock-pin slew, typical         126.3 ps                131.7 ps
    ===================================== ======================= =======================
 
 The ``clk_reg`` domain is only the register-port front end. In ``test_mode`` it
@@ -509,6 +515,14 @@ cross its macro column north to south, and its abstract shows that layer as
 drawn. The top's north-south nets cross the group on TopMetal1 between them,
 and the top's own TopMetal1 straps are held off the middle of each group.
 
+Figure 2 shows the floorplan of the routed top: the fence regions of the
+bands and the west block, the partitions with their SRAMs, and the supply
+taps.
+
+.. figure:: pictures/xtc_top_floorplan.png
+
+   Figure 2. Floorplan of the routed top, run t-eco-10
+
 The groups are placed unmirrored, with their lower left corners at x = 183.84,
 1686.72, 3189.60 and 4692.48 um and y = 68.04 um. The south band is the
 60.48 um under them and the north band the 75.60 um over them, and the core
@@ -520,9 +534,9 @@ sequencer taps) from slice to slice along the south band, over up to 3.4 mm.
 Before repair, every south band net whose path runs more than 500 um gets a
 ``sg13g2_buf_4`` every 400 um of path, from the driver to the band's centre
 line and then along it, and each load hangs on the last repeater before it
-(955 repeaters on 303 nets in t-route-8). A segment then carries about 0.1 pF,
+(955 repeaters on 303 nets in t-route-10). A segment then carries about 0.1 pF,
 where repair alone had left up to 1 pF on one driver (t-signoff-4). In
-t-signoff-6 the largest load on any pin of the top is 291 fF.
+t-signoff-7 the largest load on any pin of the top is 283 fF.
 
 Inside a group the five macros are stacked north to south, unmirrored or
 mirrored about the x axis so that their pin edges face logic channels. Each
@@ -569,8 +583,8 @@ for.
                                   and group edges
    Group TopMetal1 pins           each rail, the group's full height          14 and 15 straps, 5 um
    Sheet resistance               TopMetal2, TopMetal1                        0.0145, 0.021 ohm/sq
-   Group power                    power-virus window, g-signoff-13 layout     89.12 mW
-   Block power                    power-virus window, t-signoff-6 layout      388.93 mW
+   Group power                    power-virus window, g-signoff-15 layout     89.45 mW
+   Block power                    power-virus window, t-signoff-7 layout      390.42 mW
    Current a tap                  block power / 1.20 V / 5                    65 mA
    Drop along the centre line     half a tap's current over 618 um, spread    7.3 mV, 0.60%
                                   evenly (upper bound, one line alone)
@@ -581,7 +595,7 @@ for.
    ============================== =========================================== ======================
 
 The group and block power are those of the power-virus window, in which every
-macro reads and writes every cycle. Of the block's 388.93 mW, 32.44 mW is in
+macro reads and writes every cycle. Of the block's 390.42 mW, 32.63 mW is in
 the top's own cells. The band currents come from t-signoff-1, whose power was
 averaged over the whole workload. The drop along the centre line is the
 bound if that line alone carried each tap's current to the midpoint between
@@ -654,9 +668,10 @@ whole width of their partition less 40 um, at about 0.20, so that their own
 wiring leaves room for the traffic along the band. The sample and corrected
 sample buses are spread along their partition, 100 um in from each end.
 
-After repair, clock tree and ECO the partition's cells cover 398,116 um2,
-56.6% of its core with the macros (g-signoff-13), and the top's own cells
-cover 404,250 um2 (t-signoff-6).
+After repair, clock tree and ECO the partition's cells cover 404,484 um2,
+57.0% of its core with the macros (g-signoff-15), and the top's own cells
+cover 411,373 um2 (t-signoff-7). These areas include the spare cells of
+section 9, 4,776 um2 in the partition and 7,845 um2 at the top.
 
 8.2 Timing margins
 ------------------
@@ -672,7 +687,7 @@ Table 10 gives the main timing margins and where each comes from.
    LMS write against port A reads     2 cycles after slot t+2's read, 2 before slot t+3's
    Macro read                         5.3 ns access, 1.0 ns early macro clock, so 2.9 ns to the
                                       read register less setup and uncertainty (lead measured
-                                      0.81 to 1.07 ns, section 5.1)
+                                      0.968 to 1.021 ns, section 5.1)
    Macro inputs                       over 4 ns of setup slack less the 1.0 ns advance, which
                                       covers their 1.03 ns hold at the slow corner
    Partition data ports               3.75 ns on each side of the boundary
@@ -691,7 +706,7 @@ In shift ``test_mode`` bypasses the regional reset registers, and the reset
 port on the west edge drives every group pin directly, up to 4.7 mm away at
 group 3. The tester drives the reset pins 20 ns after the shift clock edge, the
 same budget as the scan inputs. The route to group 3 took 4.47 ns at the slow
-corner in t-signoff-1 and 4.30 ns in t-signoff-6, and the top is given 10 ns
+corner in t-signoff-1 and 4.33 ns in t-signoff-7, and the top is given 10 ns
 for it, so the pin is reached 30 ns after the edge. Table 11 gives the
 derivation at the 50 ns shift period.
 
@@ -701,7 +716,7 @@ derivation at the 50 ns shift period.
    Item                               Value         Rule
    ================================== ============= ======================================
    Tester drive of rst_core_n         20.0 ns       as the scan inputs
-   Top route to the group pin         10.0 ns       4.30 ns to group 3 at the slow corner
+   Top route to the group pin         10.0 ns       4.33 ns to group 3 at the slow corner
    Arrival at the group pin           30.0 ns       partition input budget
    Top output delay on the pin        20.0 ns       period less the arrival
    Left for the partition             19.775 ns     period less arrival and uncertainty
@@ -720,28 +735,35 @@ the whole hierarchy on the same layouts.
 
    ========================== ============ ============ ============
    Check                      xtc_group    xtc_top      flat
-                              g-signoff-13 t-signoff-6  (a)
+                              g-signoff-15 t-signoff-7  (a)
    ========================== ============ ============ ============
-   func setup, slow           +0.010       +0.090       +0.010
-   func setup, fast           +2.634       +0.837       +2.332
-   func hold, slow            +0.275       +0.352       +0.275
-   func hold, fast            +0.054       +0.119       +0.062
-   func recovery, slow        +0.374       +2.182
-   func removal, fast         +0.488       +0.279
-   shift setup, slow          +14.374      +5.474       +13.029
-   shift hold, fast           +0.054       +0.119       +0.062
+   func setup, slow           +0.180       +0.021       +0.180
+   func setup, fast           +2.683       +0.816       +2.279
+   func hold, slow            +0.252       +0.309       +0.252
+   func hold, fast            +0.072       +0.074       +0.069
+   func recovery, slow        +0.464       +2.776
+   func removal, fast         +0.425       +0.224
+   shift setup, slow          +14.464      +5.444       +12.805
+   shift hold, fast           +0.072       +0.074       +0.069
    ========================== ============ ============ ============
 
-(a) Layouts of g-route-15 and t-eco-8, with the partition netlist in each of
+(a) Layouts of g-route-17 and t-eco-10, with the partition netlist in each of
 the four copies.
 
-The partition's worst setup path runs from the error sign register to the
-port B data register (``error_positive[1]`` to ``port_b_data[71]``), and its
-worst hold is at ``B_DIN[27]`` of macro 3. The top's worst setup path in both
-modes ends at ``u_group3/rst_core_n``, on the reset budgets of section 4.1.
-Flat timing takes the port reference from the top's own registers, as the
-top's sign-off does. Its worst hold at the fast corner is at ``B_DIN[27]`` of
-macro 3 in ``u_group3``, the partition's own worst pin.
+The partition's worst setup path runs from an update sample register to the
+port B data register (``u_taps.update_samples[17]`` to ``port_b_data[28]``).
+In release 1.0 it ran from the error sign register (``error_positive[1]`` to
+``port_b_data[71]``, +0.010 ns in g-signoff-13). The ECO's first round now
+grows or buffers the gates that slew over 1.0 ns on failing paths, and in
+g-route-17 it found 68 of them and buffered 51. The partition's worst hold
+is at the scan input of a hold line register (``port_b_data[30]`` to
+``u_update.hold[830]``). The top's worst setup path in both modes ends at
+``u_group3/rst_core_n``, on the reset budgets of section 4.1, and its worst
+hold is at a sample input register (``adc_data[38]`` to
+``u_input1/adc_q[6]``). Flat timing takes the port reference from the top's
+own registers, as the top's sign-off does. Its worst hold at the fast corner
+is at the same register of the top, and the partition's own worst pin
+follows at +0.07 ns in every copy.
 
 The partition's timing views read hold at its input pins up to 0.07 ns better
 than flat timing of both netlists (t-eco-7), so the top's ECO repairs hold
@@ -767,47 +789,187 @@ run.
 
    ===================================== ======= ============ ============
    Figure                                Limit   xtc_group    xtc_top
-                                                 g-signoff-13 t-signoff-6
+                                                 g-signoff-15 t-signoff-7
    ===================================== ======= ============ ============
-   Level, VDD, 1.0 x                     0.8     0.142        0.516
-   Level, VSS, 1.0 x                     0.8     0.103        0.402
-   Clock-tree cells, worst rail, 1.0 x   0.4 (b) 0.142        0.515
-   Flat, VDD, 1.25 x                     2.0     0.177 (a)    0.659 (c)
-   Flat, VSS, 1.25 x                     2.0     0.128 (a)    0.502 (c)
-   Flat at clock-tree cells, 1.25 x      1.5     0.177 (a)    0.659 (c)
+   Level, VDD, 1.0 x                     0.8     0.129        0.500
+   Level, VSS, 1.0 x                     0.8     0.086        0.376
+   Clock-tree cells, worst rail, 1.0 x   0.4 (b) 0.129        0.500
+   Flat, VDD, 1.25 x                     2.0     0.162 (a)    0.645 (c)
+   Flat, VSS, 1.25 x                     2.0     0.107 (a)    0.470 (c)
+   Flat at clock-tree cells, 1.25 x      1.5     0.162 (a)    0.645 (c)
    ===================================== ======= ============ ============
 
 (a) The partition's own share in the flat solution, against 1.0% and 0.5%.
 
 (b) 0.4% inside a partition and 0.8% at the top.
 
-(c) The project's flat script on the layouts of g-route-15 and t-eco-8.
+(c) The project's flat script on the layouts of g-route-17 and t-eco-10.
 
 Table 14 gives the worst node of each rail. For the flat solution it gives the
 worst clock-tree cell, whose drop equals that of the worst cell of any kind on
-both rails. The flat worst on VDD lies in ``u_group0`` at the SRAM clock
-driver of macro 3, because the partition's own worst there adds to the top's
-drop at that copy's pins. On VSS it is the top's own worst node.
+both rails. The flat worst on VDD lies in ``u_group0`` at the partition's own
+worst node, a buffer of its register clock tree, because the partition's own
+worst there adds to the top's drop at that copy's pins. On VSS it is a clock
+buffer in the top's north band, 15 um from the top's own worst node.
 
 .. table:: Table 14. Worst nodes of the static drop
 
    ============ ==== ========= ================================================ =====================
    Solution     Rail Drop      Node                                             x, y (um)
    ============ ==== ========= ================================================ =====================
-   g-signoff-13 VDD  1.70 mV   ``ANTENNA_14``                                   735.12, 763.56
-   g-signoff-13 VSS  1.23 mV   ``clock_register_delay_24005``                   775.44, 449.43
-   t-signoff-6  VDD  6.19 mV   ``u_bist/state[4]`` flop, west block             13.97, 200.83
-   t-signoff-6  VSS  4.82 mV   ``clk_core_partition_south_channel2_buffer``     4688.40, 38.19
-   flat, 1.25 x VDD  0.659%    ``u_group0/clock_macro_leaf_3``                  927.32, 831.15
-   flat, 1.25 x VSS  0.502%    ``clk_core_partition_south_channel2_buffer``     4688.40, 38.19
+   g-signoff-15 VDD  1.55 mV   ``clkbuf_5_18_0_clk_core_registers``             1101.08, 468.27
+   g-signoff-15 VSS  1.03 mV   ``clock_leaf_85``                                369.78, 351.23
+   t-signoff-7  VDD  6.00 mV   ``clkbuf_3_3__f_clk_core_tap_1``, west block     15.12, 125.25
+   t-signoff-7  VSS  4.51 mV   ``fanout2932``, north band                       5293.40, 1194.69
+   flat, 1.25 x VDD  0.645%    ``u_group0/clkbuf_5_18_0_clk_core_registers``    1284.92, 536.31
+   flat, 1.25 x VSS  0.470%    ``clkbuf_4_11__f_clk_core_tap_15``               5308.56, 1194.09
    ============ ==== ========= ================================================ =====================
 
 In t-signoff-3 the worst drop of both rails was at the clock buffers of tap 16
 at the north band's east end, because the band straps reached over the edges
 of groups 0 and 1 only (section 7). With the straps centred between the
-groups' pins, the worst VSS node of the top is a clock buffer of the
-partitions' branch in the south band, under the channel between groups 2 and
-3, and the worst VDD node is a flop of the BIST controller at the west edge,
-about 600 um from the first tap. The figures rest on power at the typical
-corner, and the top's on each partition as a power spread over its pins, so
-they are estimates.
+groups' pins, the worst VSS node of the top is a buffer of the output slice
+over group 3 in the north band, and the worst VDD node is a clock buffer of
+the west block at the west edge, about 600 um west of the first tap. The
+figures rest on power at the typical corner, and the top's on each partition
+as a power spread over its pins, so they are estimates.
+
+9 Spare cells
+=============
+
+Both levels carry clusters of spare cells, so that a logic fix found after the
+base layers are released can be made in metal alone. A cluster stands where
+a patch is likely, its inputs are tied inside the cluster, its outputs are
+open, and the flow holds it from repair. A metal-only change then connects
+the cells that it needs and leaves the rest tied.
+
+9.1 Cluster contents
+--------------------
+
+Every cluster holds the same 15 cells, so that a patch can be planned
+cluster by cluster. A cluster builds a patch of about ten gates with one
+register, which covers an inverted or added enable, a changed select, a
+missing term in a decode or one extra pipeline bit. A larger patch takes
+cells from neighbouring clusters, which stand at most about 400 um apart.
+Table 15 gives the contents and the reason for each cell.
+
+.. table:: Table 15. Contents of one spare cluster
+
+   ============== ===================== ===== ========= ======= ===================================================
+   Kind           Cell                  Count Area, um2 Inputs  Reason
+   ============== ===================== ===== ========= ======= ===================================================
+   nand2          ``sg13g2_nand2_1``    2     14.52     high    any function with the inverters, the usual patch gate
+   nor2           ``sg13g2_nor2_1``     2     14.52     low     active-low enables and clears without an inverter
+   inv            ``sg13g2_inv_1``      2     10.89     low     polarity fixes, the most frequent single-cell patch
+   aoi21          ``sg13g2_a21oi_1``    1     9.07      high    an and-or term in one stage, as in a decode
+   oai21          ``sg13g2_o21ai_1``    1     9.07      low     its dual, for an or-and term
+   mux2           ``sg13g2_mux2_1``     1     18.14     low     a select between an old and a new value
+   buf2           ``sg13g2_buf_2``      1     9.07      low     slew on a rerouted net of local length
+   buf4           ``sg13g2_buf_4``      1     14.52     low     a patched net of a few hundred microns
+   flop           ``sg13g2_dfrbpq_1``   1     48.99     low     one register bit, with reset, in the kit's
+                                                                smallest flop that has one
+   tiehi          ``sg13g2_tiehi``      1     7.26      --      the cluster's high inputs, the flop's reset among them
+   tielo          ``sg13g2_tielo``      2     14.52     --      the cluster's other inputs
+   Total                                15    170.55
+   ============== ===================== ===== ========= ======= ===================================================
+
+The kit's fanout limit of 8 sets the number of tie cells. The NAND and AOI
+inputs and the flop's reset are tied high, which fills one tie-high cell, and
+the other 15 inputs need two tie-low cells. The flop's clock is not tied
+(section 9.3). The strong buffer is ``sg13g2_buf_4`` rather than
+``sg13g2_buf_8``, because the top's clusters only fit in 2% of its cell area
+at this cluster size.
+
+9.2 Placement
+-------------
+
+Clusters are placed by the flow's spare stage, after global placement and
+before the clock tree, and the stage saves its own database. A cluster
+stands on a 20 um grid of spots in the level's own cell area: clear of the
+macros and their pin halos in a partition, and inside the fences of the
+bands and the west block at the top. Distance is measured as Manhattan
+routing length from a register's centre to the cluster's centre, and every
+register of the level must be within 200 um of a cluster.
+
+The stage covers the registers of the logic most likely to need a patch
+first, in the order of Table 16, and then the rest of the level. Each
+cluster goes to the spot that reaches the most registers not yet reached.
+A cluster whose registers are all within reach of others is then dropped,
+except the first of each unit in the table. The cells of a cluster take
+free sites on the rows nearest its spot, within 16 um either side, and are
+fixed there. Legalizing moves registers by a few microns afterwards, so the
+floorplan check allows 10 um of drift on the 200 um reach, and holds every
+spare cell within 20 um of its cluster's centre.
+
+The partition gets 28 clusters. The port B write data registers stand beside
+every macro, so the LMS update takes 10 clusters spread over the whole
+partition, the port B schedule 2 and the update base 2, and 14 cover the
+rest. At the top, 5 clusters in and beside the west block reach the
+sequencer, and with it the register decode and the BIST controller, 20 along
+the north band reach the 16 residual monitors, and 21 cover the rest, 17 of
+them in the south band and 4 in the north band. The places of all clusters are given in the
+Atikokan-XTC Integration Notes, section 10.
+
+.. table:: Table 16. Units covered first
+
+   ========= ===================== =========================================
+   Level     Unit                  Registers
+   ========= ===================== =========================================
+   xtc_group LMS update            port B write data, error signs
+   xtc_group Port B schedule       ``u_port_b``
+   xtc_group Update base           ``u_update.base``
+   xtc_top   Sequencer             ``u_sequencer``
+   xtc_top   Register decode       ``u_register_decoder``
+   xtc_top   Residual monitors     ``u_output*/channel[*].u_monitor``
+   xtc_top   Memory BIST           ``u_bist``
+   ========= ===================== =========================================
+
+9.3 Ties, holds and names
+-------------------------
+
+Spare inputs are tied to the cluster's own tie cells, and spare outputs have
+no net. The spare stage holds every spare gate, tie cell and tie net from
+repair (dont_touch) as soon as they are connected, since the database
+refuses a new connection to a held cell.
+
+The spare flop's clock pin hangs on ``clk_core`` from the start, and the
+tree takes it like any other register. With the clock pin tied, each spare
+flop was an unclocked register to the flow's constraint check, which stops
+the flow, and to sign-off's timing. On the tree the flop is a clocked
+endpoint with constant data, and an ECO only has to reconnect its data and
+reset. The tree builder stops on a held register (ODB-0370), so the flops
+are held only once the tree is built. The spare flops have no scan input,
+and the chains are stitched before the spare stage runs, so no spare is in
+a chain.
+
+Names follow ``spare_NN_KIND_K``: cluster ``NN``, a kind of Table 15 and an
+index from 0. Tie nets are ``spare_NN_high_K`` and ``spare_NN_low_K``. The
+partition's spares appear at the top as ``u_groupG/spare_NN_KIND_K``.
+``get_cells spare_*`` finds every spare of a level, and ``get_cells
+spare_07_*`` one cluster.
+
+9.4 Area and utilization
+------------------------
+
+The spares may take at most 2% of each level's placed cell area. The top
+binds, because its registers are spread along two bands of 6.2 mm, and its
+cluster was sized so that the clusters that cover those bands fit the 2%.
+Table 17 gives the figures of the final run. Utilization counts the
+partition's cells and macros over its core, and the top's own cells over its
+core outside the partitions.
+
+.. table:: Table 17. Spare area and utilization
+
+   ================================ ============== ==============
+   Figure                           xtc_group      xtc_top
+                                    g-route-17     t-eco-10
+   ================================ ============== ==============
+   Clusters                         28             46
+   Spare cells                      420            690
+   Spare area                       4,776 um2      7,845 um2
+   Placed cell area, spares in      404,484 um2    411,373 um2
+   Share of the placed cell area    1.18%          1.91%
+   Utilization with the spares      0.570          0.374
+   Utilization without the spares   0.567          0.367
+   Worst register to a cluster      200 um         201 um
+   ================================ ============== ==============

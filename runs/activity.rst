@@ -35,8 +35,8 @@ activity file and the per-instance power table of the two.
    ========= ============ ================ ============= ==============
    Level     Whole run    Activity SHA-256 Activity file Instance power
    ========= ============ ================ ============= ==============
-   xtc_group g-signoff-13 d9488377cf6f77c4 identical     identical
-   xtc_top   t-signoff-6  5df51274ab31fab4 identical     identical
+   xtc_group g-signoff-15 0b5f0349e8e6defa identical     identical
+   xtc_top   t-signoff-7  7a7f71864b4f1a87 identical     identical
    ========= ============ ================ ============= ==============
 
 2 Cycles and power
@@ -56,16 +56,16 @@ the typical corner. The top's macros include the four partitions.
    Window counted, ns              170917.50 to 201495.00 170917.50 to 201495.00
    Window cycles                   4077                   4077
    Bench verdict on the netlist    BENCH PASS             BENCH PASS
-   Total power, mW                 89.124                 388.931
-   Internal power, mW              71.691                 23.375
-   Switching power, mW             17.427                 9.055
-   Leakage power, mW               0.006                  0.005
-   Clock power, mW                 10.413                 14.903
-   Sequential power, mW            24.583                 14.834
-   Combinational power, mW         13.274                 2.699
-   Macro power, mW                 40.854                 356.496
-   Energy in the window, nJ        2725.2                 11892.5
-   Annotated pins                  78071 (100%)           67382 (100%)
+   Total power, mW                 89.449                 390.422
+   Internal power, mW              72.068                 23.554
+   Switching power, mW             17.375                 9.067
+   Leakage power, mW               0.006                  0.006
+   Clock power, mW                 10.513                 14.787
+   Sequential power, mW            24.780                 15.154
+   Combinational power, mW         13.301                 2.686
+   Macro power, mW                 40.855                 357.795
+   Energy in the window, nJ        2735.1                 11938.1
+   Annotated pins                  79019 (100%)           68604 (100%)
    Power check                     pass                   pass
    =============================== ====================== ======================
 
@@ -75,7 +75,7 @@ The power check adds these notes::
    xtc_group  activity is counted from 170918 to 201495 ns of the run's 201911
    xtc_top    activity comes from a run without cell delays, so glitch power is left out
    xtc_top    activity is counted from 170918 to 201495 ns of the run's 201911
-   xtc_top    each xtc_group counts with the 89.12 mW of its own run
+   xtc_top    each xtc_group counts with the 89.45 mW of its own run
 
 3 Toggle rates
 ==============
@@ -100,13 +100,13 @@ per clk_core cycle. A clock pin makes two transitions a cycle.
    ===================== ============= =============
    Transitions per cycle xtc_group     xtc_top
    ===================== ============= =============
-   Entries               78256         67944
-   None                  21970 (28.1%) 29639 (43.6%)
-   Up to 0.25            12324 (15.7%) 25737 (37.9%)
-   0.25 to 0.5           26054 (33.3%) 5164 (7.6%)
-   0.5 to 1              13302 (17.0%) 3083 (4.5%)
-   Above 1               4606 (5.9%)   4321 (6.4%)
-   Mean per entry        0.3798        0.1978
+   Entries               79539         69729
+   None                  23093 (29.0%) 31294 (44.9%)
+   Up to 0.25            12350 (15.5%) 25813 (37.0%)
+   0.25 to 0.5           26034 (32.7%) 5138 (7.4%)
+   0.5 to 1              13348 (16.8%) 3056 (4.4%)
+   Above 1               4714 (5.9%)   4428 (6.4%)
+   Mean per entry        0.3769        0.1957
    ===================== ============= =============
 
 4 Macro reads and writes

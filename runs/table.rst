@@ -114,9 +114,30 @@ reaches global or detailed routing. Table 1 lists the runs.
    t-signoff-6  xtc_top   signoff  +0.090   0         +0.119   n/a      0     404,250    n/a      SIGNOFF PASS, 30 checks
    g-release-1  xtc_group release  +0.010   0         +0.054   n/a      0     398,116    n/a      signoff run --release on g-route-15: PASS, 30
    t-release-1  xtc_top   release  +0.090   0         +0.119   n/a      0     404,250    n/a      signoff run --release on t-eco-8: PASS, 31
+   g-route-16   xtc_group eco      -0.149   -0.15     +0.073   0        0     403,581    24,110   28 spare clusters; ECO only resizes, (c)
+   g-eco-3      xtc_group eco      -0.011   -0.01     +0.073   n/a      n/a   n/a        n/a      slow drivers picked after the repair: 4;
+                                                                                                  first round only, stopped
+   g-eco-4      xtc_group eco      0.000    0         +0.073   n/a      0     404,375    24,166   slow drivers picked at the round's start: 68,
+                                                                                                  51 buffered; worst setup +0.196
+   g-signoff-14 xtc_group signoff  +0.196   0         +0.072   n/a      n/a   404,380    n/a      partial run: electrical fails, A_DOUT[22]
+                                                                                                  of macro 4 at 64.99 fF against 64
+   t-route-9    xtc_top   eco      0.000    0         +0.120   0        0     412,301    20,300   46 spare clusters on g-route-16's views;
+                                                                                                  north fences 0.664 and 0.660
+   g-route-17   xtc_group eco      0.000    0         +0.073   0        0     404,484    24,173   clean build at 039ba43; 12 macro output
+                                                                                                  buffers
+   g-signoff-15 xtc_group signoff  +0.180   0         +0.072   n/a      0     404,484    n/a      SIGNOFF PASS, 29 checks
+   t-route-10   xtc_top   route    0.000    0         -0.005   0        0     406,182    19,902   clean build at 039ba43
+   t-eco-10     xtc_top   eco      0.000    0         +0.121   n/a      0     411,373    20,242   spares held through three rounds
+   t-signoff-7  xtc_top   signoff  +0.021   0         +0.074   n/a      0     411,373    n/a      SIGNOFF PASS, 30 checks
+   g-release-2  xtc_group release  +0.180   0         +0.072   n/a      0     404,484    n/a      signoff run --release on g-route-17: PASS, 30
+   t-release-2  xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      signoff run --release on t-eco-10: PASS, 31
    ============ ========= ======== ======== ========= ======== ======== ===== ========== ======== ===============================================
 
 (a) The first run reported 825,240 um2 with the macros included.
 
 (b) Worst setup -2.967 ns in shift (a reset port path) and hold -0.673 ns in
 shift at the register port; func setup met and func hold -0.008 ns.
+
+(c) The flow's own timing after the last ECO round, with extracted
+parasitics. The worst path ran through an a21oi_2 and an o21ai_1 that slew
+2.1 ns on long nets, as the run record Spare Cells and Release 1.1 gives.

@@ -9,28 +9,34 @@ top level, `xtc_top`. The top holds input conditioning, the zone and calibration
 sequencer, residual monitors, a four-phase register port on its own 20 MHz clock
 and the March C- BIST of all 20 SRAMs.
 
-![xtc_top routed, run t-eco-8](doc/pictures/xtc_top_routed.png)
+![xtc_top routed, drawn from its GDS, run t-eco-10](doc/pictures/xtc_top_layout.png)
 
-The picture shows the routed top of run t-eco-8: the four partitions with their
-five SRAMs each, the west block, the north and south bands, and the five
-TopMetal2 supply taps of each rail on the long centerline.
+The picture is drawn from the GDS of run t-eco-10 by `make layout-picture`:
+cells in green, Metal1 to TopMetal2 over them, and the four partitions framed,
+each with its five SRAMs. The floorplan drawing of the same run is Figure 2
+of the Atikokan-XTC Specification.
 
 ## Status
 
-Both levels are signed off. One `make -j2 signoff` from a clean checkout at
-commit f22e254, with an empty build folder and pinned thread counts
-(`THREADS=4 ROUTE_THREADS=8`), gave SIGNOFF PASS on `xtc_group` (29 checks,
-run g-signoff-13) and on `xtc_top` (30 checks, run t-signoff-6), and every
-own script passed on the same layouts. The run took 1 h 37 min. The figures
-below come from that run (layouts g-route-15 and t-route-8 with t-eco-8);
-later commits change no stage script. `signoff/pending` is empty.
+Release 1.1 is signed off, with spare cell clusters at both levels for
+metal-only changes. One `make -j2 signoff` from a clean checkout at commit
+039ba43, with an empty build folder and pinned thread counts
+(`THREADS=4 ROUTE_THREADS=8`), gave SIGNOFF PASS on `xtc_group` (29
+checks, run g-signoff-15) and on `xtc_top` (30 checks, run t-signoff-7).
+The run took 1 h 59 min. In it the scan chain trace failed, because it
+counted the partition's 28 spare flops as flops on no chain, so neither the
+top's trace nor the shift simulation ran. Every other own script passed.
+Commit 709fcd5
+corrects the trace alone, and with it every own script was run again on the
+same layouts (`make -k signoff-scripts`) and passed. `signoff/pending` is
+empty. The figures below come from that run (layouts g-route-17 and
+t-route-10 with t-eco-10).
 
 The outline is the one fixed at RTL freeze in the Atikokan-XTC
-Specification, section 8.1: partitions of 1482.72 x 1084.86 um and a die of 6180.48 x 1236.06 um
-(7.639 mm2, 5.000:1). The run record Closure of Both Levels gives the causes
-and fixes that led here, the last of them the repeater chains along the
-south band, the band split of 60.48 and 75.60 um, and the top's hold margin
-for the partition views (sections 12 to 15).
+Specification, section 8.1: partitions of 1482.72 x 1084.86 um and a die of
+6180.48 x 1236.06 um (7.639 mm2, 5.000:1). The spare plan is in section 9
+there, and the run record Spare Cells and Release 1.1 gives the spare stage
+and the closure runs.
 
 Table 1 gives each target with its measured figure and the run that gave it.
 The command solves IR drop at 1.0 times power-virus power. The flat script's
@@ -39,22 +45,24 @@ since static drop is linear in current.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, both levels, both modes, slow corner | 0 ns | partition +0.010 ns, top +0.090 ns (func) and +5.474 ns (shift) | g-signoff-13, t-signoff-6 | met |
-| Hold, both levels, both modes, fast corner | 0 ns | partition +0.054 ns, top +0.119 ns | g-signoff-13, t-signoff-6 | met |
-| Slew, load and fanout | Liberty limits | met at both levels | g-signoff-13, t-signoff-6 | met |
-| Static IR drop per rail, each level, 1.0 x power virus | 0.8% | partition 0.142% (VDD) and 0.103% (VSS); top 0.516% and 0.402% | g-signoff-13, t-signoff-6 | met |
-| Static IR drop per rail, each level, 1.25 x | 1.0% | partition 0.177% and 0.128%; top 0.645% and 0.502% | flat IR check on the same layouts | met |
-| Static IR drop per rail, flat, 1.25 x | 2% | 0.659% (VDD), 0.502% (VSS) | flat IR check | met |
-| IR drop at clock-tree cells, flat, 1.25 x | 1.5% | 0.659% (VDD, `u_group0/clock_macro_leaf_3`), 0.502% (VSS, `clk_core_partition_south_channel2_buffer`) | flat IR check | met |
-| Power virus | none | partition 89.12 mW, top 388.93 mW over the window in which every macro reads and writes every cycle | g-signoff-13, t-signoff-6 | recorded |
-| DRC, LVS, antenna, routing | clean | clean at both levels | g-signoff-13, t-signoff-6 | met |
-| Die area | 1,608,544 and 7,639,445 um2 | 1,608,543.6 and 7,639,444.1 um2 | g-signoff-13, t-signoff-6 | met |
-| Top aspect | 4.95 to 5.05 | 5.000 | t-signoff-6 | met |
-| Latency, sample in to corrected out | 16 cycles, fixed | 15 cycles, every word | bench `+test=workload` in t-signoff-6 | met |
-| Throughput | 4.0 cycles per word | 4.00 | bench `+test=workload` in t-signoff-6 | met |
-| Mutants, all and control | 26 of 30 and 14 of 20 | partition 28 of 30 and 14 of 20, top 28 of 30 and 18 of 20 | g-signoff-13, t-signoff-6 | met (partition control at the bar) |
-| Coverage, lines and branches | 90% | partition 100% and 99.1%, top 100% and 99.7% | g-signoff-13, t-signoff-6 | met |
-| Equivalence, RTL, gate simulation, crossings | pass | pass at both levels | g-signoff-13, t-signoff-6 | met |
+| Setup, both levels, both modes, slow corner | 0 ns | partition +0.180 ns, top +0.021 ns (func) and +5.444 ns (shift) | g-signoff-15, t-signoff-7 | met |
+| Hold, both levels, both modes, fast corner | 0 ns | partition +0.072 ns, top +0.074 ns | g-signoff-15, t-signoff-7 | met |
+| Slew, load and fanout | Liberty limits | met at both levels | g-signoff-15, t-signoff-7 | met |
+| Static IR drop per rail, each level, 1.0 x power virus | 0.8% | partition 0.129% (VDD) and 0.086% (VSS); top 0.500% and 0.376% | g-signoff-15, t-signoff-7 | met |
+| Static IR drop per rail, each level, 1.25 x | 1.0% | partition 0.162% and 0.107%; top 0.625% and 0.470% | flat IR check on the same layouts | met |
+| Static IR drop per rail, flat, 1.25 x | 2% | 0.645% (VDD), 0.470% (VSS) | flat IR check | met |
+| IR drop at clock-tree cells, flat, 1.25 x | 1.5% | 0.645% (VDD, `u_group0/clkbuf_5_18_0_clk_core_registers`), 0.470% (VSS, `clkbuf_4_11__f_clk_core_tap_15`) | flat IR check | met |
+| Power virus | none | partition 89.45 mW, top 390.42 mW over the window in which every macro reads and writes every cycle | g-signoff-15, t-signoff-7 | recorded |
+| DRC, LVS, antenna, routing | clean | clean at both levels | g-signoff-15, t-signoff-7 | met |
+| Die area | 1,608,544 and 7,639,445 um2 | 1,608,543.6 and 7,639,444.1 um2 | g-signoff-15, t-signoff-7 | met |
+| Top aspect | 4.95 to 5.05 | 5.000 | t-signoff-7 | met |
+| Latency, sample in to corrected out | 16 cycles, fixed | 15 cycles, every word | bench `+test=workload` in t-signoff-7 | met |
+| Throughput | 4.0 cycles per word | 4.00 | bench `+test=workload` in t-signoff-7 | met |
+| Mutants, all and control | 26 of 30 and 14 of 20 | partition 28 of 30 and 14 of 20, top 28 of 30 and 18 of 20 | g-signoff-15, t-signoff-7 | met (partition control at the bar) |
+| Coverage, lines and branches | 90% | partition 100% and 99.1%, top 100% and 99.7% | g-signoff-15, t-signoff-7 | met |
+| Equivalence, RTL, gate simulation, crossings | pass | pass at both levels | g-signoff-15, t-signoff-7 | met |
+| Spare cells, share of placed cell area | at most 2% | partition 1.18% (28 clusters), top 1.91% (46 clusters) | floorplan check on g-route-17, t-eco-10 | met |
+| Spare reach from every register | about 200 um | worst 200 um in the partition, 201 um at the top | floorplan check | met |
 
 ## Own scripts
 
@@ -65,42 +73,71 @@ layouts of the same run.
 
 | Script | Result | Figures |
 |---|---|---|
-| Scan shift through every chain | pass | 10 chains in 2174 cycles, top chains of 1687 to 2110 bits with the partitions' |
+| Scan chain trace and shift through every chain | pass (second run, see Status) | 10 chains in 2174 cycles, top chains of 1687 to 2110 bits with the partitions'; spare flops on no chain |
 | Four-state reset simulation | pass | no control output unknown after reset |
-| Flat timing, both modes, both corners | pass | setup +0.010 ns (func, slow); hold +0.275 ns slow and +0.062 ns fast; through the partition pins hold +0.456 ns fast |
+| Flat timing, both modes, both corners | pass | setup +0.180 ns (func, slow); hold +0.252 ns slow and +0.069 ns fast; through the partition pins setup +0.444 ns slow, hold +0.705 ns fast |
 | Flat IR per rail and at clock-tree cells | pass | see Table 1 |
 | Clock insertion, skew and macro-hold report | pass | both corners |
 | TopMetal2 spacing | pass | |
-| Utilization and floorplan targets | pass | both routed levels |
+| Utilization, floorplan and spare targets | pass | both routed levels |
 | DR7 structural check (flops on macro pins) | pass | |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of
-commit f22e254, whose clean `make signoff` is described under Status; the
-commits after it change only records, documents, pictures, the pending list
-and the run names that `make activity` prints.
-`signoff run --release` was run on each level on that run's layouts, with
-the recorded figures of `runs/signoff.csv`:
+Release 1.1 is commit 039ba43, on which the clean `make signoff` described
+under Status ran, with the scan chain trace of commit 709fcd5. The other
+commits after it add only records, documents, pictures, the spare tables and
+the run names that `make activity` prints.
+`signoff run --release` was run on each level on that run's layouts, with the
+recorded figures of `runs/signoff.csv`:
 
 | Level | `make signoff` | `signoff run --release` |
 |---|---|---|
-| `xtc_group` | SIGNOFF PASS, 29 checks (g-signoff-13) | SIGNOFF PASS, 30 checks with the record (g-release-1) |
-| `xtc_top` | SIGNOFF PASS, 30 checks (t-signoff-6) | SIGNOFF PASS, 31 checks with the record (t-release-1) |
+| `xtc_group` | SIGNOFF PASS, 29 checks (g-signoff-15) | SIGNOFF PASS, 30 checks with the record (g-release-2) |
+| `xtc_top` | SIGNOFF PASS, 30 checks (t-signoff-7) | SIGNOFF PASS, 31 checks with the record (t-release-2) |
+
+`make handoff` on the same build passed, with 49 views for the partition
+and 52 for the top. Table 3 gives what changed from release 1.0. The function, RTL and outline
+are unchanged.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Spare clusters, partition and top | none | 28 and 46, 15 cells each |
+| Spare area, partition and top | none | 4,776 and 7,845 um2, 1.18% and 1.91% of the placed cells |
+| Placed cell area, partition | 398,116 um2 (g-signoff-13) | 404,484 um2 (g-signoff-15) |
+| Placed cell area, top | 404,250 um2 (t-signoff-6) | 411,373 um2 (t-signoff-7) |
+| Utilization, partition (cells and macros over the core) | 0.566 | 0.570, 0.567 without the spares |
+| Utilization, top (own cells over the core outside the partitions) | 0.368 | 0.374, 0.367 without the spares |
+| Worst setup, func, slow, partition | +0.010 ns, `error_positive[1]` to `port_b_data[71]` | +0.180 ns, `u_taps.update_samples[17]` to `port_b_data[28]` |
+| Worst setup, func, slow, top | +0.090 ns, reset stage to `u_group3/rst_core_n` | +0.021 ns, the same path |
+| Worst hold, fast, partition | +0.054 ns | +0.072 ns |
+| Worst hold, fast, top | +0.119 ns | +0.074 ns, `adc_data[38]` to `u_input1/adc_q[6]` |
+| Power virus, partition and top | 89.12 and 388.93 mW | 89.45 and 390.42 mW |
+
+Besides the spare stage, the ECO's first round now grows or buffers each gate
+that slews over 1.0 ns on a path short of its setup margin, and every SRAM
+output above 90% of its load limit gets a buffer. Without them the partition
+ended 0.149 ns short of setup and one SRAM output 0.99 fF over its limit
+(run record Spare Cells and Release 1.1, sections 2 and 3).
 
 No item is open. Known limits, none of which fails a check, are listed in
-the Atikokan-XTC Integration Notes, section 9: power and drop rest on the
-typical corner and on the partitions' abstracts, and the partition's control
-mutants are caught at exactly the bar, 14 of 20 (Closure of Both Levels,
-section 4).
+the Atikokan-XTC Integration Notes, section 9.
+
+## Release 1.0
+
+Release 1.0 is commit f22e254, whose clean `make signoff` gave SIGNOFF PASS
+on both levels (g-signoff-13, 29 checks, and t-signoff-6, 30 checks).
+`signoff run --release` passed on those layouts (g-release-1, 30 checks, and
+t-release-1, 31 checks), and its records were completed at commit 0ae0dd7.
+It had no spare cells.
 
 ## Hand-off
 
 `make handoff` builds the views that chip integration receives into
 `build/handoff/xtc_group` and `build/handoff/xtc_top`: GDS, LEF, Liberty at the
 slow, typical and fast corners (one OpenROAD run a corner), the gate netlist
-with and without supply pins, SPEF per corner, SDC per mode, and the timing,
-IR and sign-off reports. Each level's `MANIFEST` lists every file with its
+with and without supply pins, SPEF per corner, SDC per mode, the list of
+spare clusters, and the timing, IR and sign-off reports. Each level's `MANIFEST` lists every file with its
 size, SHA-1, script and make target, and the target fails where a view is
 missing or empty or where the sign-off report was taken on other files. The
 views are never committed. The Atikokan-XTC Integration Notes describe them
@@ -127,11 +164,12 @@ module, OpenSTA (`sta`) and the IHP SG13G2 kit under `$PDK_ROOT`.
     make ci
 
 is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the flow through global placement of `xtc_group` with the
-floorplan check, `signoff run --early` on both levels, and the project's own
-checks with their deliberate bad inputs (macro-pin resets, four-state reset,
-floorplan targets, scan chain trace and shift, TopMetal2 spacing). From a
-clean checkout it took about 12 minutes on this machine.
+on both levels, the flow of `xtc_group` through global placement and the
+spare stage with the floorplan check, `signoff run --early` on both levels,
+and the project's own checks with their deliberate bad inputs (macro-pin
+resets, four-state reset, floorplan targets, spare clusters, scan chain trace
+and shift, TopMetal2 spacing). From a clean checkout it took about 14 minutes
+on this machine.
 
     make signoff                   # both levels to GDS, signoff on each, the own scripts
     make handoff                   # hand-off views and manifests of both levels
@@ -142,9 +180,11 @@ clean checkout it took about 12 minutes on this machine.
     make check-scan checks         # the own checks on the placed design
     make picture-group picture-top # layout pictures
     make picture-routed-top congestion-top   # pictures of the routed top
+    make layout-picture                      # the routed top drawn from its GDS
     make ir-maps                             # IR maps of both levels and the flat sum
+    make spare-tables                        # spare cluster tables from the hand-off
 
-`make signoff` takes about 1 h 40 min and is not part of CI. It
+`make signoff` takes about 2 h and is not part of CI. It
 builds both levels to GDS, runs the command on each
 (`SIGNOFF_FLAGS=--record` records the main figures in `runs/signoff.csv`),
 and then runs the own scripts.

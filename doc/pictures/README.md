@@ -4,18 +4,20 @@ These pictures are generated files, copied here by hand after the run that
 they name. `make picture-group` and `make picture-top` draw the placed levels
 (`flow/picture.tcl`, `flow/picture.py`), `make picture-routed-top` the routed
 top, `make congestion-top` the top's global-route usage (`flow/congestion.tcl`,
-`flow/congestion.py`), and `make ir-maps` the supply drop of each rail
+`flow/congestion.py`), `make layout-picture` the routed top from its GDS,
+and `make ir-maps` the supply drop of each rail
 (`tests/flat_ir.tcl`, `tests/flat_ir.py`). The routed, congestion and IR
 pictures share their drawing code in `flow/drawing.py`.
 
 | File | Run |
 |---|---|
-| `xtc_group_placed.png` | the placement under g-route-15, `xtc_group` after detailed placement on the frozen outline |
-| `xtc_top_placed.png` | the placement under t-route-8, `xtc_top` after detailed placement with the band repeaters and the 60.48 um south band (partitions not drawn) |
-| `xtc_top_routed.png` | t-eco-8, the routed top with the partitions' SRAMs from g-route-15, the fence regions and the supply taps |
-| `xtc_top_congestion.png` | the global route of t-route-8 run again on its database, usage per gcell less what obstructions take |
-| `ir_xtc_group_VDD.png`, `ir_xtc_group_VSS.png` | g-route-15 with the power of g-signoff-13, the partition's own drop per rail |
-| `ir_xtc_top_VDD.png`, `ir_xtc_top_VSS.png` | t-eco-8 with the power of t-signoff-6, the top's drop per rail to the partitions' pins |
+| `xtc_top_layout.png` | t-eco-10, the routed top drawn from its GDS by `make layout-picture` (`flow/layout_picture.py`), with the partitions of g-route-17 |
+| `xtc_top_floorplan.png` | t-eco-10, the floorplan of the routed top with the partitions' SRAMs from g-route-17, the fence regions and the supply taps (`make picture-routed-top`) |
+| `xtc_group_placed.png` | the placement under g-route-17, `xtc_group` after detailed placement |
+| `xtc_top_placed.png` | the placement under t-route-10, `xtc_top` after detailed placement with the band repeaters (partitions not drawn) |
+| `xtc_top_congestion.png` | the global route of t-route-10 run again on its database, usage per gcell less what obstructions take |
+| `ir_xtc_group_VDD.png`, `ir_xtc_group_VSS.png` | g-route-17 with the power of g-signoff-15, the partition's own drop per rail |
+| `ir_xtc_top_VDD.png`, `ir_xtc_top_VSS.png` | t-eco-10 with the power of t-signoff-7, the top's drop per rail to the partitions' pins |
 | `ir_flat_VDD.png`, `ir_flat_VSS.png` | the sum of both, each partition cell charged the top's drop at its copy's pins |
 
 Each IR map is drawn at 1.25 times power-virus power, in percent of 1.20 V,
