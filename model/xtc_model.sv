@@ -143,6 +143,12 @@ package xtc_model_pkg;
     longint      bist_end_cycle;
     word_mark_t  word_mark;
 
+    // fire rule
+    bit     fire_edge;
+    bit     fire_before;
+    longint fires_taken;
+    longint fires_held;
+
     // bench controls
     bit     kernel_pending;
     longint access_first;
@@ -177,6 +183,10 @@ package xtc_model_pkg;
       bist_fail_expected = 0;
       bist_fail_early    = 0;
       calibration_words = 0;
+      fire_edge       = 0;
+      fire_before     = 0;
+      fires_taken     = 0;
+      fires_held      = 0;
       foreach (kernel[g, z, s, i]) kernel[g][z][s][i] = 0;
       foreach (zone_uncertain[z]) zone_uncertain[z] = 0;
       foreach (word_resolved[g, z, s]) word_resolved[g][z][s] = 1;
@@ -364,14 +374,26 @@ package xtc_model_pkg;
     endfunction
 
     function void inputs(bit valid, logic [127:0] data, bit fire, logic [5:0] fire_zone);
-      if (ignoring())
+      bit held;
+
+      // The core reads beam_fire as low while it is in reset.
+      if (ignoring()) begin
+        fire_before = 0;
         return;
+      end
 
       if (valid && !grid_set)
         set_grid();
 
-      if (fire)
+      // With the edge rule only the first cycle of a strobe is a fire.
+      held        = fire && fire_before;
+      fire_before = fire;
+      if (held)
+        fires_held++;
+      if (fire && !(held && fire_edge)) begin
+        fires_taken++;
         take_fire(fire_zone);
+      end
 
       if (grid_set && (cycle - grid_origin) % 4 == 0)
         process_slot((cycle - grid_origin) / 4, valid, data);
@@ -790,6 +812,12 @@ package xtc_model_pkg;
       ring_valid[0] = 0;
       ring_valid[1] = 0;
       recent.delete();
+
+      // Every coefficient is now known, including those left uncertain by a
+      // core reset.
+      reset_records.delete();
+      foreach (zone_uncertain[z]) zone_uncertain[z] = 0;
+      foreach (word_resolved[g, z, s]) word_resolved[g][z][s] = 1;
     endfunction
 
     // BIST seen busy at cycle low and idle at cycle high

@@ -7,13 +7,14 @@ set -e
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build/tb}
+DESIGN=${DESIGN:-designs/xtc_top.json}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 cd "$ROOT"
 mkdir -p "$BUILD"
 
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("designs/xtc_top.json"))["files"]))')
-RUNS=$(python3 -c 'import json; print("\n".join(json.load(open("designs/xtc_top.json"))["bench"]["plusargs"]))')
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN")
+RUNS=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN")
 TESTS=${TESTS:-$(echo "$RUNS" | sed 's/^+test=\([^ ]*\).*/\1/')}
 
 # Build
@@ -34,7 +35,7 @@ status=0
 for test in $TESTS; do
   plusargs=$(echo "$RUNS" | grep "^+test=$test\( \|$\)" || echo "+test=$test")
   start=$(date +%s.%N)
-  "$BUILD/obj/xtc_tb" $plusargs +seed=1 +period_ns=7.5 > "$BUILD/$test.log" 2>&1 || true
+  "$BUILD/obj/xtc_tb" $plusargs $PLUSARGS +seed=1 +period_ns=7.5 > "$BUILD/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v "^- " "$BUILD/$test.log" | tail -n 1)
   if grep -q "BENCH FAIL" "$BUILD/$test.log" || [ "$verdict" != "BENCH PASS" ]; then

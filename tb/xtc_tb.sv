@@ -19,6 +19,14 @@ module xtc_tb;
   typedef enum int {DATA_RANDOM, DATA_LOW, DATA_ALTERNATE, DATA_ZERO} data_mode_t;
   typedef enum int {TRANSFER_DONE, TRANSFER_RESET, TRANSFER_ABORTED} outcome_t;
 
+  typedef struct {
+    longint first;
+    int     length;
+    int     zone;
+    int     change;
+    int     later_zone;
+  } strobe_t;
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -119,6 +127,15 @@ module xtc_tb;
   longint      forced_fires [$];
   int          forced_zone   = 0;
   int          release_fires [$];
+
+  // strobes longer than one cycle
+  int          strobe_lengths [$] = '{1};
+  int          strobe_index  = 0;
+  bit          strobe_moves  = 0;
+  int          strobe_left   = 0;
+  int          strobe_zone   = 0;
+  strobe_t     strobes [$];
+  strobe_t     release_strobes [$];
 
   // resets, in clk_core cycles
   int          core_reset_left = 0;
@@ -236,16 +253,30 @@ module xtc_tb;
     if (fire_period > 0 && core_cycle >= next_fire) begin
       next_fire = core_cycle + fire_period;
       if (!fires_blocked() && fire_zones.size() > 0) begin
-        fire       = 1;
-        zone       = 6'(fire_zones[fire_index]);
-        fire_index = (fire_index + 1) % fire_zones.size();
+        fire         = 1;
+        zone         = 6'(fire_zones[fire_index]);
+        fire_index   = (fire_index + 1) % fire_zones.size();
+        strobe_left  = strobe_lengths[strobe_index] - 1;
+        strobe_index = (strobe_index + 1) % strobe_lengths.size();
+        strobe_zone  = strobe_moves ? fire_zones[fire_index] : zone;
       end
+    end
+    else if (strobe_left > 0) begin
+      fire = 1;
+      zone = 6'(strobe_zone);
+      strobe_left--;
     end
 
     foreach (forced_fires[i])
       if (core_cycle == forced_fires[i]) begin
         fire = 1;
         zone = 6'(forced_zone);
+      end
+
+    foreach (strobes[i])
+      if (core_cycle >= strobes[i].first && core_cycle < strobes[i].first + strobes[i].length) begin
+        fire = 1;
+        zone = 6'(core_cycle < strobes[i].first + strobes[i].change ? strobes[i].zone : strobes[i].later_zone);
       end
 
     adc_valid = valid;
@@ -270,8 +301,15 @@ module xtc_tb;
         forced_words.push_back(core_cycle + release_words[i]);
       foreach (release_fires[i])
         forced_fires.push_back(core_cycle + release_fires[i]);
+      foreach (release_strobes[i]) begin
+        strobe_t entry;
+        entry        = release_strobes[i];
+        entry.first += core_cycle;
+        strobes.push_back(entry);
+      end
       release_words.delete();
       release_fires.delete();
+      release_strobes.delete();
     end
 
     if (port_reset_left > 0) begin
@@ -781,6 +819,44 @@ module xtc_tb;
     forced_zone = zone;
     forced_fires.push_back(core_cycle + 2);
     wait_cycles(3);
+  endtask
+
+  // strobe from the next cycle at a slot phase, or at once for phase -1
+  task automatic strobe_at(int phase, int length, int zone, int later_zone);
+    strobe_t entry;
+    @(posedge clk_core);
+    entry.first = core_cycle + 2;
+    if (phase >= 0)
+      while ((entry.first - model.grid_origin) % 4 != phase)
+        entry.first++;
+    entry.length     = length;
+    entry.zone       = zone;
+    entry.change     = 1;
+    entry.later_zone = later_zone;
+    strobes.push_back(entry);
+    wait_cycles(int'(entry.first - core_cycle) + length + 1);
+  endtask
+
+  // two strobes with gap cycles low between them
+  task automatic strobe_pair(int phase, int first_length, int gap, int second_length,
+                             int first_zone, int second_zone);
+    strobe_t entry;
+    @(posedge clk_core);
+    entry.first = core_cycle + 2;
+    while ((entry.first - model.grid_origin) % 4 != phase)
+      entry.first++;
+    entry.length     = first_length;
+    entry.zone       = first_zone;
+    entry.change     = first_length;
+    entry.later_zone = first_zone;
+    strobes.push_back(entry);
+    entry.first     += first_length + gap;
+    entry.length     = second_length;
+    entry.zone       = second_zone;
+    entry.change     = second_length;
+    entry.later_zone = second_zone;
+    strobes.push_back(entry);
+    wait_cycles(int'(entry.first - core_cycle) + second_length + 1);
   endtask
 
   // read whose answer may be the old or the written value
@@ -1717,6 +1793,159 @@ module xtc_tb;
     wait_quiet();
   endtask
 
+  // monitors of three channels
+  task automatic check_monitor_sample();
+    reg_check(ADDR_MONITOR + 1);
+    reg_check(ADDR_MONITOR + 4*6);
+    reg_check(ADDR_MONITOR + 4*13 + 2);
+  endtask
+
+  // strobes of 1 to 4 cycles under the rising-edge fire rule
+  task automatic test_strobe();
+    int     zones [8] = '{40, 41, 42, 43, 44, 45, 46, 47};
+    int     pairs [8][4] = '{'{1, 1, 1, 1}, '{2, 1, 1, 1}, '{3, 1, 1, 1}, '{0, 2, 1, 3},
+                             '{1, 4, 1, 4}, '{2, 1, 0, 1}, '{1, 2, 0, 2}, '{0, 1, 0, 3}};
+    longint low;
+    longint high;
+    if (!model.fire_edge) begin
+      fail("bench: test strobe needs +fire_edge");
+      return;
+    end
+    start_up();
+    set_dark(0, 20);
+    load_random_kernels(120, '{0, 30, 31, 32, 33, 34, 35, 36, 37, 40, 41, 42, 43, 44, 45, 46, 47, 60, 61, 62}, 150);
+    data_mode = DATA_RANDOM;
+    traffic(1);
+    wait_cycles(40);
+
+    // A strobe held across the core reset release gives one fire, in the
+    // first cycle out of reset, and a strobe that ends inside gives none.
+    // The last strobe rises in the last cycle in reset and changes its zone
+    // in the fire cycle, and the others change it in the cycle after.
+    $display("strobes across a core reset release from cycle %0d", core_cycle);
+    for (int lead = 0; lead < 5; lead++) begin
+      strobe_t entry;
+      entry.first      = lead < 4 ? lead : RESET_DELAY - 1;
+      entry.length     = lead < 4 ? 4 : 2;
+      entry.zone       = 30 + lead;
+      entry.change     = RESET_DELAY + 1 - lead;
+      entry.later_zone = 35 + lead % 3;
+      release_strobes.push_back(entry);
+      release_words = '{RESET_DELAY + lead % 2};
+      traffic(0);
+      wait_quiet();
+      core_reset(4);
+      traffic(1);
+      wait_cycles(60);
+    end
+
+    // a strobe held across the grid's first cycle opens no window
+    $display("strobes across the grid's first cycle from cycle %0d", core_cycle);
+    for (int lead = 1; lead < 4; lead++) begin
+      strobe_t entry;
+      traffic(0);
+      wait_quiet();
+      core_reset(4);
+      set_dark(0, 20);
+      calibration(0, 8, 1, 1);
+      @(posedge clk_core);
+      entry.first      = core_cycle + 2;
+      entry.length     = 4;
+      entry.zone       = 30 + lead;
+      entry.change     = 1;
+      entry.later_zone = 34 + lead;
+      strobes.push_back(entry);
+      forced_words.push_back(entry.first + lead);
+      wait_cycles(8);
+      traffic(1);
+      wait_cycles(80);
+      check_monitor_sample();
+    end
+
+    // every length at every slot phase, the zone moving after the first cycle
+    $display("strobes of 1 to 4 cycles from cycle %0d", core_cycle);
+    calibration(1, 5, 2, 1);
+    for (int length = 1; length <= 4; length++)
+      for (int phase = 0; phase < 4; phase++) begin
+        strobe_at(phase, length, zones[(length + phase) % 8], zones[(length + phase + 3) % 8]);
+        wait_cycles(10 + 4 * phase);
+      end
+    wait_cycles(40);
+    check_monitors();
+    reg_check(ADDR_SKIP_COUNT);
+
+    // Strobes one low cycle apart give two fires, which can fall in one slot,
+    // and strobes with no low cycle between them give one.
+    $display("strobe pairs from cycle %0d", core_cycle);
+    calibration(0, 1000, 1, 1);
+    foreach (pairs[n]) begin
+      strobe_pair(pairs[n][0], pairs[n][1], pairs[n][2], pairs[n][3], zones[n], zones[(n + 5) % 8]);
+      wait_cycles(40);
+      check_monitor_sample();
+    end
+    reg_write(ADDR_CTRL, 0);
+    strobe_at(-1, 1, 40, 40);
+    wait_cycles(40);
+
+    // a held strobe with a kernel access pending counts once in SKIP_COUNT
+    $display("strobes with a kernel access pending from cycle %0d", core_cycle);
+    calibration(0, 100, 4, 1);
+    for (int length = 2; length <= 4; length++) begin
+      strobe_at(-1, 1, 60, 60);
+      wait_cycles(20);
+      fork
+        reg_check(kernel_address(length - 1, 60, 1, 5));
+        begin
+          @(posedge reg_req);
+          while ($realtime < kernel_request_time + PENDING_REG * REG_PERIOD + 2 * core_period)
+            @(posedge clk_core);
+          strobe_at(-1, length, 61, length == 4 ? 62 : 61);
+        end
+      join
+      reg_check(ADDR_SKIP_COUNT);
+    end
+    reg_write(ADDR_CTRL, 0);
+
+    // held strobes during BIST, the zone of the last first cycle kept
+    $display("strobes during BIST from cycle %0d", core_cycle);
+    traffic(0);
+    wait_quiet();
+    fork
+      run_bist(low, high);
+      begin
+        wait_cycles(600);
+        strobe_at(-1, 4, 20, 21);
+        wait_cycles(700);
+        strobe_at(-1, 3, 22, 23);
+      end
+    join
+    reg_write(ADDR_STATUS, 32'h4);
+    load_random_kernels(64, '{20, 21, 22, 23}, 150);
+    traffic(1);
+    wait_cycles(200);
+
+    // periodic strobes of mixed lengths over windows and a kernel read
+    $display("periodic strobes from cycle %0d", core_cycle);
+    calibration(1, 12, 3, 1);
+    strobe_lengths = '{3, 1, 4, 2};
+    strobe_moves   = 1;
+    fires(70, '{20, 21, 22, 23});
+    wait_cycles(500);
+    reg_check(kernel_address(2, 21, 3, 6));
+    reg_check(ADDR_SKIP_COUNT);
+    wait_cycles(300);
+    fires(0, '{0});
+    strobe_lengths = '{1};
+    strobe_moves   = 0;
+    reg_write(ADDR_CTRL, 0);
+    wait_cycles(100);
+    traffic(0);
+    wait_quiet();
+    check_monitors();
+    check_kernel_word(1, 21, 2);
+    check_kernel_word(3, 22, 0);
+  endtask
+
   // random mixed traffic
   task automatic test_random();
     start_up();
@@ -1747,37 +1976,68 @@ module xtc_tb;
   // Run
   // ---------------------------------------------------------------------------
 
+  // Both resets as at power-up, between the tests of one run
+  task automatic restart();
+    traffic(0);
+    fires(0, '{0});
+    wait_quiet();
+    data_mode  = DATA_RANDOM;
+    group_mask = 4'hF;
+    gap_pattern.delete();
+    core_reset_left = 6;
+    port_reset_left = 40;
+  endtask
+
   initial begin
-    int seed;
+    int    seed;
+    string tests [$];
+    int    first;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "steady";
     void'($value$plusargs("max_fails=%d", max_fails));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    model.fire_edge = $test$plusargs("fire_edge");
     read_stuck_bits();
     core_reset_left = 6;
     port_reset_left = 40;
 
-    case (test_name)
-      "steady":     test_steady();
-      "spacing":    test_spacing();
-      "calib":      test_calib();
-      "kernel":     test_kernel();
-      "starve":     test_starve();
-      "reset_core": test_reset_core();
-      "reset_cal":  test_reset_cal();
-      "reset_min":  test_reset_min();
-      "bist":       test_bist();
-      "resets":     test_resets();
-      "workload":   test_workload();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests of one run, separated by commas
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    foreach (tests[n]) begin
+      if (n > 0)
+        restart();
+      case (tests[n])
+        "steady":     test_steady();
+        "spacing":    test_spacing();
+        "calib":      test_calib();
+        "kernel":     test_kernel();
+        "starve":     test_starve();
+        "reset_core": test_reset_core();
+        "reset_cal":  test_reset_cal();
+        "reset_min":  test_reset_min();
+        "bist":       test_bist();
+        "resets":     test_resets();
+        "workload":   test_workload();
+        "random":     test_random();
+        "strobe":     test_strobe();
+        default:      fail($sformatf("unknown test %s", tests[n]));
+      endcase
+    end
 
     wait_cycles(30);
     $display("%s: %0d words, %0d calibration words, %0d cycles", test_name, model.words_out,
              model.calibration_words, core_cycle);
+    if (model.fire_edge)
+      $display("fires on the rising edge: %0d fires, %0d strobe cycles after the first", model.fires_taken,
+               model.fires_held);
     finish_run();
   end
 
