@@ -322,7 +322,8 @@ puts "TopMetal2: [llength $straps] strap segments, [llength $keepouts] keep-outs
 # within reach of a cluster, with the drift that legalizing allows, and the
 # spares take no more than the plan's share of the final cell area. Spares
 # are placed after global placement, so the stage that places chains has
-# none to count.
+# none to count. A metal-only change puts spares to work, and those cells
+# are counted apart and need be neither tied nor held.
 set spare_counts {}
 set spare_cells  {}
 foreach inst [$block getInsts] {
@@ -347,8 +348,24 @@ foreach {kind cell count value} $plan(spare_mix) {
 dict set expected tiehi [expr {($tied(high) + $plan(spare_tie_fanout) - 1) / $plan(spare_tie_fanout)}]
 dict set expected tielo [expr {($tied(low) + $plan(spare_tie_fanout) - 1) / $plan(spare_tie_fanout)}]
 
+# Drivers and loads on a net, ports included
+proc net_pins {net} {
+    if {$net eq "NULL"} { return {0 0} }
+    set drivers 0
+    set loads   0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    return [list $drivers $loads]
+}
+
 set spare_area 0.0
 set centres    {}
+set used_total 0
+set left_total 0
 if {$stage ne "gpl" && ![dict size $spare_cells]} {
     fail "no spare clusters"
 }
@@ -370,7 +387,6 @@ foreach cluster [lsort -integer [dict keys $spare_cells]] {
     }
     set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lappend centres [list $cx $cy]
     set spread 0.0
     foreach x $xs y $ys {
         set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
@@ -379,17 +395,62 @@ foreach cluster [lsort -integer [dict keys $spare_cells]] {
         fail [format "spare cluster %d spreads %.1f um from its centre, the plan allows %.1f" $cluster $spread $plan(spare_spread_um)]
     }
 
+    # Cells in use
+    # An input off the cluster's ties, or an output that alone drives a
+    # load, marks a cell as used. An output joined to a net that another
+    # cell drives is a short, so the cell stays unused and fails below.
+    set tie_nets {}
+    foreach inst $cells {
+        if {![string match *_tie* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tie_nets [[$iterm getNet] getName] }
+        }
+    }
+    set used {}
+    set left 0
+    foreach inst $cells {
+        if {[string match *_tie* [$inst getName]]} continue
+        set in_use 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [net_pins $net] drivers loads
+            if {[$iterm isOutputSignal] ? ($loads && $drivers == 1) : ([$net getName] ni $tie_nets)} {
+                set in_use 1
+            }
+        }
+        if {$in_use} { lappend used [$inst getName] } else { incr left }
+    }
+    set names [expr {[llength $used] ? " ([join [lsort $used]])" : ""}]
+    puts "spare cluster $cluster: [llength $used] used, $left left$names"
+    incr used_total [llength $used]
+    incr left_total $left
+    if {$left} {
+        lappend centres [list $cx $cy]
+    }
+
     foreach inst $cells {
         set name [$inst getName]
         set tie  [string match *_tie* $name]
         set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-        if {![$inst isDoNotTouch] && !($flop && $stage in {spares placed})} {
+        set in_use [expr {$name in $used}]
+        if {!$in_use && ![$inst isDoNotTouch] && !($flop && $stage in {spares placed})} {
             fail "spare $name is not held from repair"
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
+            if {$in_use && $pin ne "CLK"} {
+                lassign [net_pins $net] drivers loads
+                if {[$iterm isOutputSignal] && $drivers > 1} {
+                    fail "used spare output $name/$pin shares its net with another driver"
+                } elseif {![$iterm isOutputSignal] && $drivers == 0} {
+                    fail "used spare input $name/$pin is floating"
+                }
+                continue
+            }
             if {[$iterm isOutputSignal]} {
                 if {$tie} {
                     if {$net eq "NULL" || [$net getITermCount] - 1 > $plan(spare_tie_fanout)} {
@@ -424,6 +485,8 @@ foreach cluster [lsort -integer [dict keys $spare_cells]] {
 }
 
 # Reach from every register of the level
+# Only clusters with a cell left count, since a cluster that an earlier
+# change has used up serves no later one.
 set reach [expr {$plan(spare_reach_um) + $plan(spare_drift_um)}]
 set worst 0.0
 set far   0
@@ -452,10 +515,14 @@ if {[llength $centres]} {
 if {$far > 5} {
     fail "[expr {$far - 5}] more registers out of reach of a spare cluster"
 }
+if {[dict size $spare_cells] && ![llength $centres]} {
+    fail "no spare cluster has a cell left"
+}
 
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "spares: %d clusters, %.0f um2, %.2f%% of %.0f um2 of cells, worst register %.0f um from a cluster" \
-    [llength $centres] $spare_area $share $cell_area $worst]
+    [dict size $spare_cells] $spare_area $share $cell_area $worst]
+puts "spares: $used_total used, $left_total left, [llength $centres] clusters with cells left"
 # The top's utilization counts its own cells over the core outside the
 # partitions
 if {$level eq "xtc_group"} {

@@ -101,3 +101,26 @@ check-spares-bad: build/xtc_group/spares.odb tests/cases/spares_bad.tcl tests/ch
 	grep -q "^FAIL spare output spare_07_inv_0/Y is connected" $(SPARES_BAD)/check.log
 	grep -q "^FAIL register .* from the nearest spare cluster" $(SPARES_BAD)/check.log
 	grep -q "^FAIL spare spare_11_buf2_0 is not held from repair" $(SPARES_BAD)/check.log
+
+# Faulty use of one spare cluster, on the partition's spare stage or on a
+# routed level given its database and SPARES_USED_LEVEL. The check reads
+# the stage from the database's file name.
+SPARES_USED       := $(CHECKS)/spares_used_bad
+SPARES_USED_DB    ?= build/xtc_group/spares.odb
+SPARES_USED_LEVEL ?= xtc_group
+SPARES_USED_STAGE := $(basename $(notdir $(SPARES_USED_DB)))
+
+.PHONY: check-spares-used-bad
+check-spares-used-bad: $(SPARES_USED_DB) tests/cases/spares_used_bad.tcl tests/check_floorplan.tcl
+	rm -rf $(SPARES_USED)
+	mkdir -p $(SPARES_USED)
+	GOOD=$(SPARES_USED_DB) OUT=$(SPARES_USED) STAGE=$(SPARES_USED_STAGE) openroad -no_init -exit tests/cases/spares_used_bad.tcl \
+	    > $(SPARES_USED)/make.log 2>&1 || { cat $(SPARES_USED)/make.log; exit 1; }
+	! LEVEL=$(SPARES_USED_LEVEL) OUT=$(SPARES_USED) STAGE=$(SPARES_USED_STAGE) openroad -no_init -exit tests/check_floorplan.tcl \
+	    > $(SPARES_USED)/check.log 2>&1
+	grep "^FAIL\|^spares: .* used" $(SPARES_USED)/check.log
+	cluster=$$(cat $(SPARES_USED)/case.txt); \
+	    grep -qx "FAIL used spare input $${cluster}_nand2_0/B is floating" $(SPARES_USED)/check.log && \
+	    grep -qx "FAIL used spare output $${cluster}_inv_0/Y shares its net with another driver" $(SPARES_USED)/check.log && \
+	    grep -qx "FAIL spare input $${cluster}_nor2_0/B is not tied in its cluster" $(SPARES_USED)/check.log && \
+	    grep -q "^spare cluster [0-9]*: 2 used, 10 left ($${cluster}_inv_0 $${cluster}_nand2_0)$$" $(SPARES_USED)/check.log

@@ -14,7 +14,7 @@ SCAN_BAD  := $(SCAN)/bad
 SCAN_GROUP_DB ?= build/xtc_group/placed.odb
 SCAN_TOP_DB   ?= build/xtc_top/placed.odb
 
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-scan-spare-bad check-scan-unchained-bad
 
 # ============================================================================
 #  Netlists and chain lengths
@@ -84,3 +84,34 @@ check-scan-bad: $(SCAN_GROUP_DB) tests/cases/scan_chain_bad.tcl tests/scan_chain
 	! $(SCAN_BAD)/sim/scan_shift $(SCAN_RUN) $$(cat $(SCAN_BAD)/xtc_group.lengths) > $(SCAN_BAD)/shift.log 2>&1
 	grep "CHECK" $(SCAN_BAD)/shift.log
 	grep -q "^CHECK FAIL scan_shift xtc_group chain 0 length [0-9]*, input never reaches" $(SCAN_BAD)/shift.log
+
+# ============================================================================
+#  Spare and skipped flops on bad inputs
+# ============================================================================
+
+# The cases need spares as well as chains, so they start from the partition
+# with its spares placed, which CI builds. A top database works too, given
+# SCAN_CASE_LEVEL=xtc_top, and its trace then reads the partition's lengths.
+SCAN_CASE_DB      ?= build/xtc_group/spares.odb
+SCAN_CASE_LEVEL   ?= xtc_group
+SCAN_CASE_LENGTHS := $(if $(filter xtc_top,$(SCAN_CASE_LEVEL)),$(SCAN)/xtc_group.lengths)
+
+# $(1) case, $(2) expected failure, which must name the instance of case.txt
+define scan_case
+	rm -rf $(SCAN)/$(1)
+	mkdir -p $(SCAN)/$(1)
+	GOOD=$(SCAN_CASE_DB) OUT=$(SCAN)/$(1) $(OPENROAD) tests/cases/$(1).tcl > $(SCAN)/$(1)/make.log 2>&1 \
+	    || { cat $(SCAN)/$(1)/make.log; exit 1; }
+	grep "^case" $(SCAN)/$(1)/make.log
+	! LEVEL=$(SCAN_CASE_LEVEL) DB=$(SCAN)/$(1)/case.odb OUT=$(SCAN)/$(1) \
+	    $(if $(SCAN_CASE_LENGTHS),GROUP_LENGTHS=$(SCAN_CASE_LENGTHS)) $(OPENROAD) tests/scan_chains.tcl \
+	    > $(SCAN)/$(1)/trace.log 2>&1
+	grep "^CHECK" $(SCAN)/$(1)/trace.log
+	grep "^CHECK FAIL scan_chain $(SCAN_CASE_LEVEL) $(2)" $(SCAN)/$(1)/trace.log | grep -qF "$$(cat $(SCAN)/$(1)/case.txt)"
+endef
+
+check-scan-spare-bad: $(SCAN_CASE_DB) $(SCAN_CASE_LENGTHS) tests/cases/scan_spare_bad.tcl tests/scan_chains.tcl
+	$(call scan_case,scan_spare_bad,unused spare flop .* is on chain [0-9]*$$)
+
+check-scan-unchained-bad: $(SCAN_CASE_DB) $(SCAN_CASE_LENGTHS) tests/cases/scan_unchained_bad.tcl tests/scan_chains.tcl
+	$(call scan_case,scan_unchained_bad,1 of [0-9]* flops are on no chain: )

@@ -37,25 +37,48 @@ if {[info exists ::env(GROUP_LENGTHS)]} {
 #  Flops
 # ============================================================================
 
-# Spare flops stay out of the chains, so each must be a plain flop
-set flops       0
-set spare_flops 0
+# Spare flops stay out of the chains, so each must be a plain flop. One whose
+# Q drives anything but a scan input has been put to work by a metal-only
+# change, and is listed apart as a functional flop on no chain.
+set flops       {}
+set spare_flops {}
+set used_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^sg13g2_s?df} [$master getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
-        incr spare_flops
-        if {[$master findMTerm SCD] ne "NULL"} {
-            fail "spare [$inst getName] is a scan flop"
+    set name [$inst getName]
+    if {![regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} $name]} {
+        lappend flops $name
+        if {[$master findMTerm SCD] eq "NULL"} {
+            fail "$name is not a scan flop"
         }
         continue
     }
-    incr flops
-    if {[$master findMTerm SCD] eq "NULL"} {
-        fail "[$inst getName] is not a scan flop"
+
+    lappend spare_flops $name
+    if {[$master findMTerm SCD] ne "NULL"} {
+        fail "spare $name is a scan flop"
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {![string match {scan_out*} [$bterm getName]]} { incr loads }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin  [[$iterm getMTerm] getName]
+        set scan [expr {$pin eq "SCD" || ([[[$iterm getInst] getMaster] getName] eq "xtc_group" && [string match {scan_in*} $pin])}]
+        if {!$scan} { incr loads }
+    }
+    if {$loads} {
+        lappend used_spares $name
     }
 }
-puts "flops: $flops to chain, $spare_flops spare flops left out"
+puts "flops: [llength $flops] to chain, [llength $spare_flops] spare flops left out"
+if {[llength $used_spares]} {
+    puts "used spare flops on no chain: [join [lsort $used_spares]]"
+}
 
 # ============================================================================
 #  Chain tracing
@@ -63,8 +86,9 @@ puts "flops: $flops to chain, $spare_flops spare flops left out"
 
 # Repair may buffer a scan net, so the search passes buffers and delay
 # cells. Every other load ends it, since an inverter would invert the
-# shifted pattern.
-proc chain_loads {net} {
+# shifted pattern. A plain flop whose Q feeds the chain is a link as well,
+# since it shifts with the chain whatever scan_en is.
+proc chain_loads {net {plain 1}} {
     set loads {}
     set nets  [list $net]
     while {[llength $nets]} {
@@ -81,6 +105,11 @@ proc chain_loads {net} {
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend loads [list flop $inst 0]
+            } elseif {$plain && $pin eq "D" && [regexp {^sg13g2_df} $master]} {
+                set output [[$inst findITerm Q] getNet]
+                if {$output ne "NULL" && [llength [chain_loads $output 0]]} {
+                    lappend loads [list flop $inst 0]
+                }
             } elseif {$master eq "xtc_group" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend loads [list group $inst $index]
             } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
@@ -151,9 +180,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths "+${level}_chain$chain=$length"
 }
 
-set unchained [expr {$flops - [dict size $visited]}]
-if {$unchained} {
-    fail "$unchained of $flops flops are on no chain"
+# Chain membership
+set unchained [lmap name $flops {expr {[dict exists $visited $name] ? [continue] : $name}}]
+if {[llength $unchained]} {
+    fail "[llength $unchained] of [llength $flops] flops are on no chain: [join [lrange [lsort $unchained] 0 4]]"
+}
+foreach name $spare_flops {
+    if {[dict exists $visited $name]} {
+        set state [expr {$name in $used_spares ? "used" : "unused"}]
+        fail "$state spare flop $name is on chain [dict get $visited $name]"
+    }
 }
 
 set file [open $out/$level.lengths w]
@@ -163,4 +199,4 @@ close $file
 if {$faults} {
     exit 1
 }
-puts "CHECK PASS scan_chain $level $chains chains $flops flops"
+puts "CHECK PASS scan_chain $level $chains chains [llength $flops] flops"
