@@ -131,6 +131,9 @@ slots, empty slots included, so every window ends without samples.
 A calibration word is an accepted word in a calibration slot. Only calibration
 words update the kernels.
 
+Revision 1.2 takes a fire from a strobe's first cycle (section 3.5). Every
+other rule of this section holds in both releases.
+
 3.2 Kernel visibility
 ---------------------
 
@@ -165,6 +168,25 @@ fire ends it early. At the end of every window the three figures are copied to
 the monitor registers and the accumulators are cleared, so a window without a
 calibration word reads 0 in all three. The registers change within 20 cycles
 after the window's last slot starts.
+
+3.5 Strobes in revision 1.2
+---------------------------
+
+In revision 1.2 ``beam_fire`` may be driven as a strobe of 1 to 4 cycles with
+``beam_zone`` held for the whole strobe. A fire is then a cycle ``c`` with
+``beam_fire`` high in which it was low in cycle ``c - 1``, and ``beam_zone`` is
+read in cycle ``c``. The later cycles of a strobe are not fires, so a held
+strobe opens, ends or skips one window, increments ``SKIP_COUNT`` once and sets
+the zone once. A one-cycle strobe behaves exactly as in release 1.1.
+
+Two strobes give two fires when at least one cycle with ``beam_fire`` low lies
+between them, so the shortest spacing of two fires is 2 cycles. Strobes with
+no low cycle between them are one strobe. Section 3.1 decides what each fire
+does, and two fires for the same slot act as they do there.
+
+The pin counts as low in the cycles that a core reset ignores (section 6.2).
+A strobe that is high in cycle ``r + 3`` and still high in cycle ``r + 4``,
+when the core leaves reset, therefore gives one fire, in cycle ``r + 4``.
 
 4 Register port
 ===============

@@ -377,44 +377,54 @@ detours run anyway.
 The lead is trimmed to 1.0 ns within 0.08 ns after the tree and again at
 global route. Each step sets a copy of the early branch's root behind it, which
 delays that branch by 0.10 to 0.15 ns and leaves the load on ``clk_core`` as it
-was. In g-route-13 the lead came out at 0.82 ns after the tree, and two copies
-behind the register root brought it to 1.02 ns. Figure 1 shows the branch with
-the clock arrival at the output of each stage at the slow corner, on the
-extracted layout of run g-route-13.
+was. In g-route-17 the lead came out at 0.810 ns after the tree, and two copies
+behind the register root brought it to 1.008 ns. At global route it had grown
+to 1.109 ns, and one copy behind the macro root brought it back to 1.015 ns.
+Figure 1 shows the branch on the extracted layout of g-route-17, with the late
+rising arrival in func at each stage's output at the slow corner. Arrivals
+count from the clock edge at the ``sg13g2_buf_2`` that the constraints set as
+the driver of every input. The middle logic gap is the one between macros 1
+and 2.
 
 ::
 
-   clk_core (south edge)                                          arrival
+   clk_core (south edge, x 741 um)                                                  arrival
     |
-    +-- clock_register_root        buf_16  middle gap              0.96 ns
-    |    +-- two trim copies       buf_16  beside the root         1.18 ns
-    |         +-- register tree, 2926 registers                    mean 2.64 ns
+    +-- clock_register_root                   buf_16   between macros 1 and 2       0.46 ns
+    |    +-- clock_register_delay_24005       buf_16   between macros 1 and 2       0.57 ns
+    |         +-- clock_register_delay_14004  buf_16   between macros 1 and 2       0.68 ns
+    |              +-- register tree, 2954 registers                           mean 2.12 ns
     |
-    +-- clock_macro_root           buf_16  middle gap              1.01 ns
-         |
-         +-- clock_macro_south     buf_16  east, y 267 um          1.34 ns
-         |    +-- clock_macro_leaf_0  buf_8  macro 0               1.56 ns
-         |    +-- clock_macro_leaf_1  buf_8  macro 1               1.60 ns
-         |    +-- clock_macro_leaf_2  buf_8  macro 2               1.60 ns
-         |
-         +-- clock_macro_north     buf_16  east, y 873 um          1.31 ns
-              +-- clock_macro_leaf_3  buf_8  macro 3               1.82 ns
-              +-- clock_macro_leaf_4  buf_8  macro 4               1.67 ns
+    +-- clock_macro_root                      buf_16   between macros 1 and 2       0.46 ns
+         +-- clock_macro_delay_34235          buf_16   between macros 1 and 2       0.60 ns
+              |
+              +-- clock_macro_south           buf_16   east, y 274 um               0.92 ns
+              |    +-- clock_macro_leaf_0     buf_8    macro 0, south side          1.15 ns
+              |    +-- clock_macro_leaf_1     buf_8    macro 1, north side          1.14 ns
+              |    +-- clock_macro_leaf_2     buf_8    macro 2, south side          1.14 ns
+              |
+              +-- clock_macro_north           buf_16   east, y 875 um               0.91 ns
+                   +-- clock_macro_leaf_3     buf_8    macro 3, north side          1.12 ns
+                   +-- clock_macro_leaf_4     buf_8    macro 4, north side          1.10 ns
 
 Figure 1. SRAM clock branch of a group, arrival at each stage's output at the
-slow corner (g-route-13)
+slow corner (g-route-17 extracted as in g-signoff-15, drawn by
+``make clock-branch``)
 
-In g-route-13 the SRAM clock pins so led the register mean by 0.81 ns
-(macro 3) to 1.07 ns (macro 0) at the slow corner, 0.99 ns on average, and
-macro 3's driver arrived 0.15 to 0.26 ns after the other four. In g-route-17
-the trim after the tree again set two copies behind the register root, and
-the trim at global route set one behind the macro root. After the last ECO
-round the flow's report gives a lead of 0.968 to 1.021 ns by pin at the slow
-corner, 0.989 ns on average, and the ten pins lie within 0.053 ns of each
-other. The project's clock report holds each copy's mean lead to 0.8 to
-1.2 ns. In g-signoff-15 the pins' slew is 0.049 to 0.054 ns at the slow
-corner and 0.022 to 0.024 ns at the fast corner, against the macro's limits
-of 0.5952 and 0.38 ns.
+The register tree holds 2954 registers, the 28 spare flops among them, and
+their mean arrival is 2.12 ns. The five leaf drivers arrive between 1.10 and
+1.15 ns. After the last ECO round the flow's report gives the SRAM clock pins a
+lead of 0.968 ns (macro 0) to 1.021 ns (macro 4) over the register mean at the
+slow corner, 0.989 ns on average. The project's clock report holds each copy's mean lead to 0.8 to
+1.2 ns. In g-signoff-15 the pins' slew is 0.049 to 0.054 ns at the slow corner
+and 0.022 to 0.024 ns at the fast corner, against the macro's limits of 0.5952
+and 0.38 ns.
+
+In g-route-13 the register root arrived at 0.96 ns and the register mean at
+2.64 ns, both about 0.5 ns later than in g-route-17, because the port net
+carried 214 fF of wire at the slow corner against 65 fF in g-route-17. The
+register tree below the root adds nearly the same delay in both runs, and the
+partition's insertion in its timing view fell from 2.10 to 1.85 ns.
 
 Table 6 gives the arrivals across the hierarchy, measured by the project's
 clock report (``make check-clock-tree``) on the flat netlist of the layouts of
@@ -973,3 +983,73 @@ core outside the partitions.
    Utilization without the spares   0.567          0.367
    Worst register to a cluster      200 um         201 um
    ================================ ============== ==============
+
+10 Revision 1.2
+===============
+
+Revision 1.2 changes how the sequencer reads ``beam_fire``, in metal alone on
+the routed release 1.1 top. The beam-scan controller drives the pin as a
+strobe of 1 to 4 cycles, and a fire is now the strobe's first cycle (the
+Atikokan-XTC Interface, section 3.5). The partition and every base layer of
+the top are those of release 1.1.
+
+10.1 Logic
+----------
+
+A register ``fire_prev`` holds ``fire_q`` of the cycle before, and the fire
+register ``fire_delayed`` takes ``fire_q & ~fire_prev`` in place of
+``fire_q``. The zone register beside it still loads when ``fire_delayed`` is
+set, so the zone is read in the strobe's first cycle. Both new terms lie
+between two registers of the sequencer, so the ``beam_fire`` pin, its input
+register and its budget are unchanged. ``fire_prev`` is cleared by the core
+reset like ``fire_q``, which makes the pin read low in the cycles that a
+core reset ignores. A strobe that is already high when the core leaves reset
+then gives one fire in its first cycle out of reset, and the cycles before
+it count as low. The shortest spacing of two fires is 2 cycles, a strobe,
+one cycle low and the next strobe.
+
+10.2 Spare cells
+----------------
+
+The patch takes three cells of cluster ``spare_03``, which stands 80 um south
+of the sequencer's fire registers. Table 18 gives each connection and the
+signal of the RTL that it stands for.
+
+.. table:: Table 18. Spare connections of revision 1.2
+
+   =================== ======= ========================= =======================================
+   Cell                Pin     Net                       RTL signal
+   =================== ======= ========================= =======================================
+   ``spare_03_flop_0`` D       ``u_sequencer/fire_q``    ``fire_prev <= fire_q``
+   ``spare_03_flop_0`` RESET_B ``net652``                ``rst_n``
+   ``spare_03_flop_0`` Q       ``u_sequencer/fire_prev`` ``fire_prev``
+   ``spare_03_inv_0``  A       ``u_sequencer/fire_q``    ``fire_q``
+   ``spare_03_inv_0``  Y       ``u_sequencer/fire_q_n``  ``~fire_q``
+   ``spare_03_nor2_0`` A       ``u_sequencer/fire_q_n``  ``~fire_q``
+   ``spare_03_nor2_0`` B       ``u_sequencer/fire_prev`` ``fire_prev``
+   ``spare_03_nor2_0`` Y       ``u_sequencer/fire_rise`` ``fire_q & ~fire_prev``
+   ``fire_delayed``    D       ``u_sequencer/fire_rise`` ``fire_delayed <= fire_q & ~fire_prev``
+   =================== ======= ========================= =======================================
+
+The flop's reset comes from ``net652``, a leaf of the west block's
+``core_reset_n`` distribution driven by ``fanout661``, 32 um from the flop.
+It had six loads and takes a seventh within the kit's fanout limit of 8. The
+reset route to ``u_group3/rst_core_n``, the top's thinnest setup path, starts
+at the south band's reset stage under group 3 and shares no net with the
+patch. The spare flop's clock pin has hung on ``clk_core`` since release 1.1,
+so the clock tree keeps its sinks.
+
+10.3 Test
+---------
+
+The used spare flop is the one functional register on no scan chain, and the
+revision adds no chain, port or scan cell. The inverter and the NOR2's first
+input stay testable through the scan flops ``fire_q`` and ``fire_delayed``.
+The stuck-at faults on the flop's D, reset and Q pins and on the NOR2 input
+that it drives, eight faults among the top's 20,242 cells, can only be
+controlled through the flop's own state. The flop samples ``fire_q`` in every
+shift cycle, so after a load it holds the bit shifted into ``fire_q``'s
+successor on its chain, ``u_host_port/host_addr[8]``. A test generator that
+takes the flop as unknown leaves those eight faults untested, and one that
+models it as a copy of that successor covers them. No test generator has been
+run on either release.

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 #  layout.mk
-#  TopMetal2 wide-line spacing of the top's layout
+#  TopMetal2 spacing and SRAM clock branch of the layouts
 # ----------------------------------------------------------------------------
 
 CHECKS         ?= build/checks
@@ -34,3 +34,23 @@ check-tm2-bad: tests/cases/tm2_spacing_bad.py tests/tm2_spacing.py
 	cat $(CHECKS)/tm2_bad.log
 	grep -q "^TM2.bR 3.000 um apart over 100.000 um at (0.000, 10.000)" $(CHECKS)/tm2_bad.log
 	grep -qx "CHECK FAIL tm2_spacing 1" $(CHECKS)/tm2_bad.log
+
+# ============================================================================
+#  SRAM clock branch
+# ============================================================================
+
+CLOCK_BRANCH_DB   ?= $(GROUP)/eco.odb
+CLOCK_BRANCH_SPEF ?= $(basename $(CLOCK_BRANCH_DB))_slow.spef
+CLOCK_BRANCH_OUT  ?= $(CHECKS)/clock_branch
+
+.PHONY: clock-branch
+clock-branch: export LEVEL   := xtc_group
+clock-branch: export OUT     := $(CLOCK_BRANCH_OUT)
+clock-branch: export SDC     := constraints/xtc_group.sdc
+clock-branch: export CORNERS := slow
+clock-branch: export DB      := $(CLOCK_BRANCH_DB)
+clock-branch: export SPEF    := $(CLOCK_BRANCH_SPEF)
+clock-branch: tests/clock_branch.tcl flow/setup.tcl flow/macro_clock.tcl
+	@mkdir -p $(OUT)
+	$(call run,clock_branch,$(OPENROAD) tests/clock_branch.tcl)
+	cat $(OUT)/clock_branch.txt
