@@ -14,6 +14,9 @@ include tests/flat.mk
 include tests/layout.mk
 include flow/handoff.mk
 include tests/activity.mk
+include eco/eco.mk
+include eco/handoff.mk
+include eco/masks.mk
 
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 
@@ -36,7 +39,7 @@ bench:
 # ============================================================================
 
 # Each sign-off run gets its own folder, since a run empties its folder
-ci: ci-signoff ci-flow ci-early ci-checks
+ci: ci-signoff ci-eco1 ci-flow ci-early ci-checks
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/xtc_top.toml   --only lock,design,bench,coverage,mutants --out $(CI)/xtc_top
@@ -47,7 +50,8 @@ ci-early: $(GROUP)/gpl.odb $(GROUP)/xtc_group.lef $(TOP)/synth.v
 	$(SIGNOFF_RUN) signoff/xtc_group.toml --early $(GROUP)/gpl.odb --out $(CI)/early_xtc_group
 	$(SIGNOFF_RUN) signoff/xtc_top.toml   --early $(TOP)/synth.v   --out $(CI)/early_xtc_top
 
-ci-checks: check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad check-scan-bad check-tm2-bad
+ci-checks: check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad \
+    check-spares-used-bad check-scan-bad check-scan-spare-bad check-scan-unchained-bad check-tm2-bad check-masks
 
 # Chains are stitched at global placement, which is as far as CI places
 ci-checks: SCAN_GROUP_DB = $(GROUP)/gpl.odb
@@ -66,8 +70,8 @@ define top_views
 	cp $(1)/xtc_group.lef $(1)/xtc_group_slow.lib $(1)/xtc_group_typ.lib $(1)/xtc_group_fast.lib $(TOP_VIEWS)/
 endef
 
-# Every level from a clean checkout to GDS, the command on each, and the
-# project's own scripts. Hours long and outside CI; make -k runs every part
+# Every level from a clean checkout to GDS, the command on each, the
+# project's own scripts, and then the same for revision 1.2. Hours long and outside CI; make -k runs every part
 # and reports each failure, which is the next work.
 SIGNOFF_OUT := build/signoff-full
 
@@ -78,6 +82,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -k signoff-levels || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) -k signoff-revision || status=1; \
 	exit $$status
 
 signoff-levels: signoff-group signoff-top
@@ -92,8 +97,8 @@ signoff-top: $(TOP)/final.gds $(GROUP)/views/xtc_group.lef
 	$(SIGNOFF_RUN) signoff/xtc_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xtc_top
 
 # Scan chains are traced on the routed layouts
-SIGNOFF_SCRIPTS := check-final-group check-final-top check-scan check-scan-bad \
-    check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad \
+SIGNOFF_SCRIPTS := check-final-group check-final-top check-scan check-scan-bad check-scan-spare-bad check-scan-unchained-bad \
+    check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad check-spares-used-bad \
     check-flat-timing check-flat-timing-bad check-flat-ir check-flat-ir-bad check-clock-tree check-clock-tree-bad \
     check-tm2-top check-tm2-bad
 
