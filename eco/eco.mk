@@ -117,3 +117,15 @@ check-final-eco1: $(ECO)/eco.odb
 $(ECO_CHECKS)/flat.v: $(ECO)/eco.v $(GROUP)/eco.v
 	@mkdir -p $(@D)
 	cat $^ > $@
+
+# ============================================================================
+#  Pictures
+# ============================================================================
+
+# Copied to doc/pictures by hand after the run that they name
+$(ECO)/west_before.png $(ECO)/west_after.png &: $(TOP)/final.gds $(ECO)/final.gds eco/west_picture.py
+	$(call run,west_picture,$(PYTHON_EXE) eco/west_picture.py $(TOP)/final.gds $(ECO)/final.gds \
+	    $(ECO)/west_before.png $(ECO)/west_after.png)
+
+.PHONY: west-pictures
+west-pictures: $(ECO)/west_before.png $(ECO)/west_after.png

@@ -44,14 +44,22 @@ The flop's reset comes from `net652`, a leaf of the west block's
 | `apply.tcl` | the stage that applies the patch to the routed release 1.1 top and reroutes the touched nets |
 | `eco.mk` | make targets of the revision |
 | `mask_changes.py`, `masks.mk` | the layer-by-layer comparison of both GDS files, the list of masks to re-cut |
+| `handoff.mk`, `integration_note.md` | the revision's hand-off views and the note for chip integration |
+| `west_picture.py` | the west block's wiring before and after |
+| `slack_table.py` | worst setup and hold of two sign-off reports, for the run record |
 
 The revision's sign-off configuration is `signoff/xtc_top_eco1.toml`, with
-the design description `designs/xtc_top_eco1.json`.
+the design description `designs/xtc_top_eco1.json`, whose bench runs every
+test with `+fire_edge`.
 
 ## Use
 
-    make eco-layout      # patched RTL, resynthesis, ECO stage and GDS
-    make signoff-eco1    # signoff on the revision
-    make masks-eco1      # mask change list
+    make eco-layout         # patched RTL, resynthesis, ECO stage and GDS
+    make signoff-eco1       # signoff on the revision
+    make signoff-revision   # the above and the own scripts on its layout
+    make eco-masks          # mask change list
+    make handoff-eco1       # the revision's views for chip integration
+    make west-pictures      # the west block before and after
 
-Each starts from the routed release 1.1 top that `make signoff` builds.
+Each starts from the routed release 1.1 top that `make signoff` builds, and
+`make signoff` runs `signoff-revision` last.
