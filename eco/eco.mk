@@ -95,7 +95,7 @@ ECO_CHECKS := $(ECO)/checks
 ECO_SCRIPTS := check-final-eco1 check-scan check-scan-spare-bad check-scan-unchained-bad check-spares-used-bad \
     check-flat-timing check-flat-ir check-macro-reset eco-masks check-masks
 
-ECO_SCRIPT_SETTINGS := CHECKS=$(ECO_CHECKS) SCAN=$(ECO)/scan \
+ECO_SCRIPT_SETTINGS = CHECKS=$(ECO_CHECKS) SCAN=$(ECO)/scan \
     SCAN_GROUP_DB=$(GROUP)/eco.odb SCAN_TOP_DB=$(ECO)/eco.odb \
     SCAN_CASE_DB=$(ECO)/eco.odb SCAN_CASE_LEVEL=xtc_top \
     SPARES_USED_DB=$(ECO)/eco.odb SPARES_USED_LEVEL=xtc_top \
