@@ -448,3 +448,47 @@ from the hand-off of the final run.
 .. csv-table:: Table 15. Spare clusters of xtc_top, um in the block
    :file: spares/xtc_top_spares.csv
    :header-rows: 1
+
+11 Revision 1.2
+===============
+
+Revision 1.2 of ``xtc_top`` takes a fire from the first cycle of a
+``beam_fire`` strobe, so that the beam-scan controller can drive strobes of 1
+to 4 cycles and hold ``beam_zone`` through each. A fire is a cycle with
+``beam_fire`` high after a cycle with it low, and ``beam_zone`` is read in that
+cycle. Two strobes need one low cycle between them to give two fires, and a
+strobe that is high when the core leaves reset gives one fire, in the first
+cycle out of reset. The Atikokan-XTC Interface gives the rule in section 3.5.
+A one-cycle strobe behaves as in release 1.1.
+
+The change is made in metal on the release 1.1 top. Ports, pins, the outline,
+the supply taps, the clocks, the port budgets of section 2.2 and the
+partition ``xtc_group`` are those of release 1.1, and so are every cell and
+its place. Table 16 gives the masks that the revision re-cuts, from the
+layer-by-layer comparison of both GDS files in run e-stage-3. Every layer
+below Metal1 and every layer above Metal4 reads no difference.
+
+.. table:: Table 16. Masks of revision 1.2
+
+   ========= ============ =============================
+   Layer     GDS          Area of difference, um2
+   ========= ============ =============================
+   Metal1    8/0          0.08
+   Via1      19/0         0.38
+   Metal2    10/0         28.33
+   Via2      29/0         1.95
+   Metal3    30/0         18.32
+   Via3      49/0         0.07
+   Metal4    50/0         14.84
+   ========= ============ =============================
+
+The revision uses a flop, an inverter and a NOR2 of cluster ``spare_03`` in the
+west block. The other 45 clusters of the top and the 28 of each partition are
+untouched, and ``spare_03`` keeps two NAND2, a NOR2, an inverter, the AOI21,
+the OAI21, the mux and both buffers. The used flop holds the pin's value of
+the cycle before and is on no scan chain, so test patterns must be generated
+from the revision's netlist (Atikokan-XTC Specification, section 10.3).
+
+``make handoff-eco1`` builds the revision's views into
+``build/handoff/xtc_top_eco1`` under the names of release 1.1, with a note for
+chip integration. The partition's views are those of release 1.1.

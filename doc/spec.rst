@@ -409,7 +409,7 @@ and 2.
 
 Figure 1. SRAM clock branch of a group, arrival at each stage's output at the
 slow corner (g-route-17 extracted as in g-signoff-15, drawn by
-``make clock-branch``)
+``make clock-branch``; the clean rebuild g-route-18 has the same database)
 
 The register tree holds 2954 registers, the 28 spare flops among them, and
 their mean arrival is 2.12 ns. The five leaf drivers arrive between 1.10 and
@@ -1053,3 +1053,15 @@ successor on its chain, ``u_host_port/host_addr[8]``. A test generator that
 takes the flop as unknown leaves those eight faults untested, and one that
 models it as a copy of that successor covers them. No test generator has been
 run on either release.
+
+10.4 Timing and masks
+---------------------
+
+The patch's paths are short. In the flow's report after the stage, the hold
+of ``fire_q`` into the spare flop is +0.093 ns at the fast corner and the
+setup through ``fire_rise`` +6.16 ns at the slow corner, so no hold buffer
+was needed. Sign-off gives the revision the worst slacks of release 1.1 in
+both modes, with setup +0.021 ns on the reset route to
+``u_group3/rst_core_n`` and hold +0.074 ns at ``adc_data[38]`` (e-signoff-4
+against t-signoff-8). The revision re-cuts Metal1 to Metal4 and Via1 to
+Via3, and every other layer of the GDS equals release 1.1's (e-stage-3).

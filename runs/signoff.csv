@@ -121,3 +121,65 @@ xtc_top,setup_slack_ns,0.020959
 xtc_top,synth_cells,13964
 xtc_top,timed_endpoints,28280
 xtc_top,wire_length_um,2.14415e+06
+xtc_top_eco1,bench_adc_data_toggle_rate,0.5005
+xtc_top_eco1,bench_cor_data_toggle_rate,0.125
+xtc_top_eco1,bench_cycles_per_word,4
+xtc_top_eco1,bench_latency_cycles,15
+xtc_top_eco1,bench_sram_g0_m0_port_a_reads,4077
+xtc_top_eco1,bench_sram_g0_m0_port_b_writes,4077
+xtc_top_eco1,bench_sram_g0_m1_port_a_reads,4077
+xtc_top_eco1,bench_sram_g0_m1_port_b_writes,4077
+xtc_top_eco1,bench_sram_g0_m2_port_a_reads,4077
+xtc_top_eco1,bench_sram_g0_m2_port_b_writes,4077
+xtc_top_eco1,bench_sram_g0_m3_port_a_reads,4077
+xtc_top_eco1,bench_sram_g0_m3_port_b_writes,4077
+xtc_top_eco1,bench_sram_g0_m4_port_a_reads,4077
+xtc_top_eco1,bench_sram_g0_m4_port_b_writes,4077
+xtc_top_eco1,bench_sram_g1_m0_port_a_reads,4077
+xtc_top_eco1,bench_sram_g1_m0_port_b_writes,4077
+xtc_top_eco1,bench_sram_g1_m1_port_a_reads,4077
+xtc_top_eco1,bench_sram_g1_m1_port_b_writes,4077
+xtc_top_eco1,bench_sram_g1_m2_port_a_reads,4077
+xtc_top_eco1,bench_sram_g1_m2_port_b_writes,4077
+xtc_top_eco1,bench_sram_g1_m3_port_a_reads,4077
+xtc_top_eco1,bench_sram_g1_m3_port_b_writes,4077
+xtc_top_eco1,bench_sram_g1_m4_port_a_reads,4077
+xtc_top_eco1,bench_sram_g1_m4_port_b_writes,4077
+xtc_top_eco1,bench_sram_g2_m0_port_a_reads,4077
+xtc_top_eco1,bench_sram_g2_m0_port_b_writes,4077
+xtc_top_eco1,bench_sram_g2_m1_port_a_reads,4077
+xtc_top_eco1,bench_sram_g2_m1_port_b_writes,4077
+xtc_top_eco1,bench_sram_g2_m2_port_a_reads,4077
+xtc_top_eco1,bench_sram_g2_m2_port_b_writes,4077
+xtc_top_eco1,bench_sram_g2_m3_port_a_reads,4077
+xtc_top_eco1,bench_sram_g2_m3_port_b_writes,4077
+xtc_top_eco1,bench_sram_g2_m4_port_a_reads,4077
+xtc_top_eco1,bench_sram_g2_m4_port_b_writes,4077
+xtc_top_eco1,bench_sram_g3_m0_port_a_reads,4077
+xtc_top_eco1,bench_sram_g3_m0_port_b_writes,4077
+xtc_top_eco1,bench_sram_g3_m1_port_a_reads,4077
+xtc_top_eco1,bench_sram_g3_m1_port_b_writes,4077
+xtc_top_eco1,bench_sram_g3_m2_port_a_reads,4077
+xtc_top_eco1,bench_sram_g3_m2_port_b_writes,4077
+xtc_top_eco1,bench_sram_g3_m3_port_a_reads,4077
+xtc_top_eco1,bench_sram_g3_m3_port_b_writes,4077
+xtc_top_eco1,bench_sram_g3_m4_port_a_reads,4077
+xtc_top_eco1,bench_sram_g3_m4_port_b_writes,4077
+xtc_top_eco1,bench_sram_port_b_data_toggle_rate,0.5552
+xtc_top_eco1,bench_sram_window_cycles,4077
+xtc_top_eco1,bench_sram_window_from_ns,170918
+xtc_top_eco1,bench_sram_window_to_ns,201495
+xtc_top_eco1,cell_area_um2,411373
+xtc_top_eco1,core_area_um2,7.5331e+06
+xtc_top_eco1,die_area_um2,7.63944e+06
+xtc_top_eco1,die_aspect,5.00015
+xtc_top_eco1,excepted_endpoints,344
+xtc_top_eco1,exceptions,9
+xtc_top_eco1,hold_slack_ns,0.073926
+xtc_top_eco1,max_delays_ns,7.5
+xtc_top_eco1,period_ns,7.5
+xtc_top_eco1,power_mw,390.422
+xtc_top_eco1,setup_slack_ns,0.020959
+xtc_top_eco1,synth_cells,13940
+xtc_top_eco1,timed_endpoints,28284
+xtc_top_eco1,wire_length_um,2.14433e+06

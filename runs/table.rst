@@ -131,6 +131,28 @@ reaches global or detailed routing. Table 1 lists the runs.
    t-signoff-7  xtc_top   signoff  +0.021   0         +0.074   n/a      0     411,373    n/a      SIGNOFF PASS, 30 checks
    g-release-2  xtc_group release  +0.180   0         +0.072   n/a      0     404,484    n/a      signoff run --release on g-route-17: PASS, 30
    t-release-2  xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      signoff run --release on t-eco-10: PASS, 31
+   g-route-18   xtc_group eco      0.000    0         +0.073   0        0     404,484    24,173   clean build at 3e9cc9b, the same database as
+                                                                                                  g-route-17
+   g-signoff-16 xtc_group signoff  +0.180   0         +0.072   n/a      0     404,484    n/a      SIGNOFF PASS, 29 checks, figures as g-signoff-15
+   t-route-11   xtc_top   route    0.000    0         -0.005   0        0     406,182    19,902   clean build at 3e9cc9b, the same database as
+                                                                                                  t-route-10
+   t-eco-11     xtc_top   eco      0.000    0         +0.121   n/a      0     411,373    20,242   the same DEF and netlist as t-eco-10
+   t-signoff-8  xtc_top   signoff  +0.021   0         +0.074   n/a      0     411,373    n/a      SIGNOFF PASS, 30 checks, figures as t-signoff-7
+   e-stage-1    xtc_top   eco1     0.000    0         +0.093   n/a      0     411,373    20,242   revision 1.2 on t-eco-10, 3 threads: 8 nets
+                                                                                                  rerouted, one neighbour jog moved
+   e-stage-2    xtc_top   eco1     0.000    0         +0.093   n/a      0     411,373    20,242   the same at 4 threads, DEF identical
+   e-signoff-1  xtc_top   signoff  +0.021   0         +0.074   n/a      n/a   411,373    n/a      partial run (logic, timing, layout): frozen
+                                                                                                  fails on the nine rerouted nets, no exceptions
+   e-signoff-2  xtc_top   signoff  +0.021   0         +0.074   n/a      n/a   411,373    n/a      partial run with the exceptions: frozen passes;
+                                                                                                  stopped in DRC, see the run record
+   e-signoff-3  xtc_top   signoff  n/a      n/a       n/a      n/a      n/a   n/a        n/a      function only, strobe bench: PASS, 5 checks
+   e-stage-3    xtc_top   eco1     0.000    0         +0.093   n/a      0     411,373    20,242   clean sequence on t-eco-11, DEF as e-stage-2
+   e-signoff-4  xtc_top   signoff  +0.021   0         +0.074   n/a      0     411,373    n/a      SIGNOFF PASS, 31 checks, frozen among them
+   e-release-1  xtc_top   release  n/a      n/a       n/a      n/a      n/a   411,373    n/a      stopped at LVS: no partition report beside it
+   g-release-3  xtc_group release  +0.180   0         +0.072   n/a      0     404,484    n/a      signoff run --release on g-route-18: PASS, 30
+   e-release-2  xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      signoff run --release on e-stage-3 beside
+                                                                                                  g-signoff-16: PASS, 32
+   e-release-3  xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      the same beside g-release-3: PASS, 32
    ============ ========= ======== ======== ========= ======== ======== ===== ========== ======== ===============================================
 
 (a) The first run reported 825,240 um2 with the macros included.

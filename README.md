@@ -18,6 +18,11 @@ of the Atikokan-XTC Specification.
 
 ## Status
 
+Release 1.2 is signed off. It is revision 1.2 of the top, a metal-only
+change of release 1.1 that makes `beam_fire` act on its rising edge, with
+the release 1.1 partition. Its runs and targets are given under Release 1.2
+below. The rest of this section describes release 1.1.
+
 Release 1.1 is signed off, with spare cell clusters at both levels for
 metal-only changes. One `make -j2 signoff` from a clean checkout at commit
 039ba43, with an empty build folder and pinned thread counts
@@ -82,6 +87,117 @@ layouts of the same run.
 | Utilization, floorplan and spare targets | pass | both routed levels |
 | DR7 structural check (flops on macro pins) | pass | |
 
+## Release 1.2
+
+Release 1.2 is commit 1c47b82. A fire is now a cycle with `beam_fire` high
+after a cycle with it low, and `beam_zone` is read in that cycle
+(Atikokan-XTC Interface, section 3.5). The change is the sequencer patch in
+`eco/`, made on the routed release 1.1 top with a flop, an inverter and a
+NOR2 of spare cluster `spare_03`. No cell is added or moved, every base layer
+is that of release 1.1, and the partition is not touched. The run record
+Revision 1.2 gives the patch, the stage, the runs and the masks.
+
+One sequence from an empty build folder gave the figures of this section.
+`make -j2 signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` rebuilt
+release 1.1 at commit 3e9cc9b in 1 h 55 min, and its own scripts ran at
+commit b42928e, which changes no RTL, flow script or constraint of the base.
+In the same folder, `make signoff-revision THREADS=8 SIGNOFF_FLAGS=--record`
+at commit b42928e then built the revision (ECO stage, GDS and resynthesis)
+and ran the command on it, which gave SIGNOFF PASS. Its own scripts failed
+at the flat IR check alone, because a make variable held an empty path to
+the revision's sign-off report. Commit 1c47b82 corrects that variable, and
+`make signoff-revision` then ran the scripts again on the same layouts
+(`make signoff-eco1-scripts`), and every one passed. The three parts took
+2 h 59 min together. `signoff run --release` followed on both the partition
+and the revision. The commits after 1c47b82 add only records, documents,
+pictures and the hand-off note, among them the revision's figures in
+`runs/signoff.csv`, which its release runs read. `make handoff-eco1` passed
+on the same build with 48 views. Table 3 gives the runs.
+
+| Run | What | Result |
+|---|---|---|
+| g-route-18, g-signoff-16 | release 1.1 partition rebuilt | SIGNOFF PASS, 29 checks |
+| t-route-11, t-eco-11, t-signoff-8 | release 1.1 top rebuilt | SIGNOFF PASS, 30 checks |
+| own scripts on the base | every script of Table 2 and the new bad cases | pass |
+| e-stage-3 | spare connections on t-eco-11, incremental reroute | 8 nets rerouted, 1 neighbour jog moved, 0 violations |
+| e-signoff-4 | `signoff/xtc_top_eco1.toml` | SIGNOFF PASS, 31 checks, frozen among them |
+| own scripts on the revision | floorplan and spares, scan trace and shift with the bad cases, flat timing and IR, macro pins, mask list | pass (second run, see above) |
+| e-release-1 | `signoff run --release` on the revision, in a folder with no partition report beside it | stopped at LVS, which found no proof that the partition is clean |
+| g-release-3 | `signoff run --release` on the partition | SIGNOFF PASS, 30 checks |
+| e-release-2 | `signoff run --release` on the revision, beside g-signoff-16 | SIGNOFF PASS, 32 checks with the record |
+| e-release-3 | `signoff run --release` on the revision, beside g-release-3 | SIGNOFF PASS, 32 checks with the record |
+
+The rebuilt base is release 1.1 to the last digit. Its DEF files and
+netlists are byte-identical to those of the release 1.1 run, the command
+recorded the same figures into `runs/signoff.csv`, and Table 4 sets the main
+figures side by side.
+
+| Figure | Release 1.1 (g-signoff-15, t-signoff-7) | Rebuilt (g-signoff-16, t-signoff-8) |
+|---|---|---|
+| Worst setup, partition and top | +0.180 and +0.021 ns | +0.180 and +0.021 ns |
+| Worst hold, partition and top | +0.072 and +0.074 ns | +0.072 and +0.074 ns |
+| Power virus, partition and top | 89.45 and 390.42 mW | 89.45 and 390.42 mW |
+| IR drop per rail, top at 1.0 x | 0.500% and 0.376% | 0.500% and 0.376% |
+| Flat IR drop at 1.25 x | 0.645% and 0.470% | 0.645% and 0.470% |
+| Flat timing, setup slow and hold fast | +0.180 and +0.069 ns | +0.180 and +0.069 ns |
+| Placed cell area, top | 411,373 um2 | 411,373 um2 |
+| Scan shift | 10 chains in 2174 cycles | 10 chains in 2174 cycles |
+
+Table 5 gives each target of the revision with its measured figure. The
+limits are those of `signoff/xtc_top.limits.toml`, which the revision's
+configuration includes unchanged.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Setup, both modes, slow corner | 0 ns | +0.021 ns (func, the reset route to `u_group3/rst_core_n`), +5.444 ns (shift) | e-signoff-4 | met |
+| Hold, both modes, fast corner | 0 ns | +0.074 ns, `adc_data[38]` to `u_input1/adc_q[6]` | e-signoff-4 | met |
+| Slew, load and fanout | Liberty limits | met | e-signoff-4 | met |
+| Static IR drop per rail, 1.0 x power virus | 0.8% | 0.500% (VDD), 0.376% (VSS) | e-signoff-4 | met |
+| Static IR drop per rail, top, 1.25 x | 1.0% | 0.625% and 0.470% | flat IR check on e-stage-3 | met |
+| Static IR drop per rail, flat, 1.25 x | 2% | 0.645% and 0.470% | flat IR check on e-stage-3 | met |
+| IR drop at clock-tree cells, flat, 1.25 x | 1.5% | 0.645% and 0.470% | flat IR check on e-stage-3 | met |
+| Power virus | none | 390.42 mW | e-signoff-4 | recorded |
+| DRC, LVS, antenna, routing | clean | clean | e-signoff-4 | met |
+| Frozen: base layers, clock tree, ports, pins, pin order, outline | no change | no change; 0 cells added, removed, resized or moved, 9 nets rerouted | e-signoff-4 | met |
+| Masks re-cut | metal and via only | Metal1 to Metal4, Via1 to Via3; every other layer reads zero | mask change list on e-stage-3 | met |
+| Die area and aspect | 7,639,445 um2, 4.95 to 5.05 | 7,639,444.1 um2, 5.000 | e-signoff-4 | met |
+| Latency and throughput | 16 cycles, 4.0 cycles per word | 15 cycles, 4.00 | bench `+test=workload +fire_edge` in e-signoff-4 | met |
+| Mutants, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, `fire_prev` stuck at 0 caught | e-signoff-4 | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% | e-signoff-4 | met |
+| Equivalence with the patched RTL's resynthesis, RTL, gate simulation, crossings | pass | pass | e-signoff-4 | met |
+| Flat timing, both modes, both corners | 0 ns | setup +0.180 ns (func, slow), hold +0.069 ns (fast) | flat timing check on e-stage-3 | met |
+| Spare cells | | 3 used in `spare_03`, 549 logic cells left in 46 clusters | floorplan check on e-stage-3 | recorded |
+
+Table 6 gives what changed from release 1.1.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Fire | every cycle with `beam_fire` high | the first cycle of a strobe |
+| Sequencer registers | `fire_q`, `fire_delayed` | and `fire_prev`, in `spare_03_flop_0` |
+| Spare cells used at the top | none | a flop, an inverter and a NOR2 of `spare_03` |
+| Signal nets of the top | 19,452 | 19,455, with 6 rewired |
+| Masks | the full set | Metal1 to Metal4 and Via1 to Via3 re-cut |
+| Worst setup and hold, top | +0.021 and +0.074 ns | +0.021 and +0.074 ns |
+| Worst shift hold, slow corner | +0.288 ns, `fire_q` to a scan input | +0.306 ns, elsewhere |
+| Resynthesised cells | 13,964 | 13,940 |
+| Bench | 12 runs | 12 runs with `+fire_edge`, the new test `strobe` paired with `calib` |
+| Functional flops on no scan chain | none | `fire_prev` (Specification, section 10.3) |
+
+The unscanned flop costs test coverage. A test generator that takes it as
+unknown cannot reach eight stuck-at faults, those on its D, reset and Q pins
+and on the NOR2 input that it drives, among the top's 20,242 cells. It
+samples `fire_q` in every shift cycle, so a generator that models it as a
+copy of the next flop on that chain, `u_host_port/host_addr[8]`, covers them.
+No test generator has been run on either release.
+
+The revision's bench runs every test with `+fire_edge`, and release 1.1's
+bench is unchanged. In the revision `calib` forces fires in two adjacent
+cycles, which the new rule reads as one strobe, so the case of a window
+replaced by a second fire in the same slot is now tested by `strobe` with
+fires two cycles apart. The detailed router moved one 1.9 um jog of a
+neighbouring net, `u_bist/_071_`, from Metal2 to Metal3, so the frozen
+table lists it beside the eight nets of the patch.
+
 ## Release 1.1
 
 Release 1.1 is commit 039ba43, on which the clean `make signoff` described
@@ -97,7 +213,7 @@ recorded figures of `runs/signoff.csv`:
 | `xtc_top` | SIGNOFF PASS, 30 checks (t-signoff-7) | SIGNOFF PASS, 31 checks with the record (t-release-2) |
 
 `make handoff` on the same build passed, with 49 views for the partition
-and 52 for the top. Table 3 gives what changed from release 1.0. The function, RTL and outline
+and 52 for the top. Table 7 gives what changed from release 1.0. The function, RTL and outline
 are unchanged.
 
 | Figure | Release 1.0 | Release 1.1 |
@@ -164,14 +280,15 @@ module, OpenSTA (`sta`) and the IHP SG13G2 kit under `$PDK_ROOT`.
     make ci
 
 is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the flow of `xtc_group` through global placement and the
-spare stage with the floorplan check, `signoff run --early` on both levels,
-and the project's own checks with their deliberate bad inputs (macro-pin
-resets, four-state reset, floorplan targets, spare clusters, scan chain trace
-and shift, TopMetal2 spacing). From a clean checkout it took about 14 minutes
-on this machine.
+on both levels and on revision 1.2, the flow of `xtc_group` through global
+placement and the spare stage with the floorplan check, `signoff run --early`
+on both levels, and the project's own checks with their deliberate bad inputs
+(macro-pin resets, four-state reset, floorplan targets, spare clusters and
+their use, scan chain trace and shift, spares and skipped flops in the
+chains, TopMetal2 spacing, mask change list). From a clean checkout it took
+22 minutes on this machine while other runs shared it.
 
-    make signoff                   # both levels to GDS, signoff on each, the own scripts
+    make signoff                   # both levels to GDS, signoff on each, the own scripts, revision 1.2
     make handoff                   # hand-off views and manifests of both levels
     make activity                  # power-virus activity and its excerpt
     make place-group place-top     # both levels through detailed placement
@@ -183,11 +300,15 @@ on this machine.
     make layout-picture                      # the routed top drawn from its GDS
     make ir-maps                             # IR maps of both levels and the flat sum
     make spare-tables                        # spare cluster tables from the hand-off
+    make signoff-revision                    # revision 1.2: ECO stage, signoff, own scripts
+    make handoff-eco1 eco-masks              # its views and the mask change list
+    make clock-branch                        # the partition's SRAM clock branch (Figure 1)
 
-`make signoff` takes about 2 h and is not part of CI. It
+`make signoff` takes about 3 h and is not part of CI. It
 builds both levels to GDS, runs the command on each
 (`SIGNOFF_FLAGS=--record` records the main figures in `runs/signoff.csv`),
-and then runs the own scripts.
+runs the own scripts, and then builds revision 1.2 on the release 1.1 top
+and runs the command and the own scripts on it (`make signoff-revision`).
 
 ## Layout of the repository
 
@@ -203,3 +324,4 @@ and then runs the own scripts.
 | `tests/` | the project's own checks and their test inputs |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | run table, run records and the activity excerpt |
+| `eco/` | revision 1.2: RTL patch, spare connections, its stage, mask list and hand-off |

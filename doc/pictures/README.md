@@ -4,7 +4,8 @@ These pictures are generated files, copied here by hand after the run that
 they name. `make picture-group` and `make picture-top` draw the placed levels
 (`flow/picture.tcl`, `flow/picture.py`), `make picture-routed-top` the routed
 top, `make congestion-top` the top's global-route usage (`flow/congestion.tcl`,
-`flow/congestion.py`), `make layout-picture` the routed top from its GDS,
+`flow/congestion.py`), `make layout-picture` the routed top from its GDS, `make west-pictures` the
+west block of release 1.1 and revision 1.2 (`eco/west_picture.py`),
 and `make ir-maps` the supply drop of each rail
 (`tests/flat_ir.tcl`, `tests/flat_ir.py`). The routed, congestion and IR
 pictures share their drawing code in `flow/drawing.py`.
@@ -19,6 +20,8 @@ pictures share their drawing code in `flow/drawing.py`.
 | `ir_xtc_group_VDD.png`, `ir_xtc_group_VSS.png` | g-route-17 with the power of g-signoff-15, the partition's own drop per rail |
 | `ir_xtc_top_VDD.png`, `ir_xtc_top_VSS.png` | t-eco-10 with the power of t-signoff-7, the top's drop per rail to the partitions' pins |
 | `ir_flat_VDD.png`, `ir_flat_VSS.png` | the sum of both, each partition cell charged the top's drop at its copy's pins |
+| `eco1_west_before.png` | t-eco-11, the west block from x 0 to 60 um and y 40 to 150 um, with the wiring that revision 1.2 removes in magenta |
+| `eco1_west_after.png` | e-stage-3, the same window of revision 1.2, with the wiring that it adds in magenta |
 
 Each IR map is drawn at 1.25 times power-virus power, in percent of 1.20 V,
 with the limit marked on its scale, the taps, the partition outlines and the
