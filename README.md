@@ -285,8 +285,8 @@ placement and the spare stage with the floorplan check, `signoff run --early`
 on both levels, and the project's own checks with their deliberate bad inputs
 (macro-pin resets, four-state reset, floorplan targets, spare clusters and
 their use, scan chain trace and shift, spares and skipped flops in the
-chains, TopMetal2 spacing, mask change list). From a clean checkout it took
-22 minutes on this machine while other runs shared it.
+chains, TopMetal2 spacing, mask change list). From a clean checkout at commit
+d1db21b it took 19 minutes on this machine.
 
     make signoff                   # both levels to GDS, signoff on each, the own scripts, revision 1.2
     make handoff                   # hand-off views and manifests of both levels
