@@ -218,8 +218,9 @@ together.
 
 Outside test mode each reset pin feeds only a two-stage synchronizer of its
 own clock, so the chip may assert and release it at any time. With
-``test_mode`` at 1 both resets bypass their synchronizers and are synchronous
-inputs on ``clk_core``, with the 20 ns budget of the scan inputs.
+``test_mode`` at 1 both resets bypass their synchronizers: a low pin clears
+its registers at once, and both pins must change within the 20 ns budget of
+the scan inputs.
 
 ``clk_core`` enters at the centre of the south edge and feeds both the top's
 registers and the four partitions. The block's own tree gives the arrivals of
@@ -513,9 +514,8 @@ what differs for chip integration.
    clk_reg               20 MHz                                20 MHz
    Latency               15 cycles, fixed                      16 cycles, fixed
    Throughput            33.3 MS/s per channel                 37.5 MS/s per channel
-   Fire                  every cycle with beam_fire high       first cycle of a strobe, as in
-                         (revision 1.2: first cycle of a       revision 1.2, with the flop on a
-                         strobe, spare flop off the chains)    scan chain
+   Fire                  first cycle of a strobe, with a       first cycle of a strobe, with the
+                         spare flop on no scan chain           flop on a scan chain
    Partition reset       registered in the top's south slice   registered again in each partition
                                                                beside its pin
    Partition budgets     3.75 ns each side, reset 1.5 ns       3.333 ns each side, reset too

@@ -15,10 +15,9 @@ reads the kernels, controls calibration and BIST, and reads status and monitors.
 This document gives everything that is visible at the ports of ``xtc_top``.
 
 The 150 MHz speed grade of the block has the same ports and behaviour, with
-three differences: ``clk_core`` runs at 150 MHz, a word leaves 16 cycles after
-it was presented instead of 15 (section 2.4), and a fire follows the rule of
-section 3.5 as in revision 1.2. The Atikokan-XTC Specification, section 11,
-gives the grade.
+two differences: ``clk_core`` runs at 150 MHz, and a word leaves 16 cycles
+after it was presented instead of 15 (section 2.4). The Atikokan-XTC
+Specification, section 11, gives the grade.
 
 1 Ports
 =======
@@ -40,7 +39,7 @@ holds channels ``4g`` to ``4g+3``.
    adc_data       in    128   clk_core   16 unsigned 8-bit ADC codes
    cor_valid      out   1     clk_core   corrected word valid
    cor_data       out   160   clk_core   16 signed 10-bit corrected samples
-   beam_fire      in    1     clk_core   laser-fire strobe, one cycle
+   beam_fire      in    1     clk_core   laser-fire strobe, 1 to 4 cycles
    beam_zone      in    6     clk_core   scan zone, valid with beam_fire
    reg_req        in    1     clk_reg    four-phase request
    reg_we         in    1     clk_reg    write enable, held with reg_req
@@ -80,7 +79,7 @@ Each channel ``c`` has an 8-bit dark level ``DARK[c]``. The conditioned sample o
 a word is ``d_c = max(x_c - DARK[c], 0)``, an unsigned 8-bit value. In the
 equations below ``d_c[t]`` is the conditioned sample of channel ``c`` in slot
 ``t``. It is 0 for an empty slot, for a slot before ``g0`` and for a word that
-is marked invalid during BIST (section 5.3).
+is marked invalid during BIST (section 5.2).
 
 2.3 Correction
 --------------
@@ -118,9 +117,11 @@ exactly as the input words were.
 3.1 Fires and zones
 -------------------
 
-A fire is a cycle ``c`` with ``beam_fire`` high. Its slot ``f`` is the first slot
-that starts 4 or more cycles after it (``g0 + 4f >= c + 4``). The fire sets the
-zone to ``beam_zone`` for slot ``f`` and every later slot until the next fire.
+A fire is a cycle ``c`` with ``beam_fire`` high in which it was low in cycle
+``c - 1``, the first cycle of a strobe (section 3.5). Its slot ``f`` is the
+first slot that starts 4 or more cycles after it (``g0 + 4f >= c + 4``). The
+fire sets the zone to ``beam_zone`` of cycle ``c`` for slot ``f`` and every
+later slot until the next fire.
 The same rule places fires before ``g0``, but such a fire opens no window. The
 zone is 0 after a core reset.
 
@@ -130,15 +131,13 @@ fire. The window covers slots ``f`` to ``f + WIN_START + WIN_LEN - 1`` and its
 calibration slots are ``f + WIN_START`` to ``f + WIN_START + WIN_LEN - 1``. A
 window with ``WIN_LEN`` = 0 has no calibration slot. A fire whose slot falls
 inside an open window ends that window after slot ``f - 1``, whether or not it
-opens the next one. A fire that finds ``CTRL.cal_en`` at 1 and a kernel access
-pending opens no window and increments ``SKIP_COUNT``. Windows are counted in
-slots, empty slots included, so every window ends without samples.
+opens the next one. A window is open from its fire until it ends. A fire
+that finds ``CTRL.cal_en`` at 1 and a kernel access pending opens no window and
+increments ``SKIP_COUNT``. Windows are counted in slots, empty slots included,
+so every window ends without samples.
 
 A calibration word is an accepted word in a calibration slot. Only calibration
 words update the kernels.
-
-Revision 1.2 takes a fire from a strobe's first cycle (section 3.5). Every
-other rule of this section holds in both releases.
 
 3.2 Kernel visibility
 ---------------------
@@ -173,17 +172,17 @@ largest ``|y_c|`` (``MON_PEAK``). A window ends after its last slot or when a
 fire ends it early. At the end of every window the three figures are copied to
 the monitor registers and the accumulators are cleared, so a window without a
 calibration word reads 0 in all three. The registers change within 20 cycles
-after the window's last slot starts.
+after the window's last slot starts, and for a window without slots within 20
+cycles after slot ``f - 1`` starts, ``f`` being the slot of its fire.
 
-3.5 Strobes in revision 1.2
----------------------------
+3.5 Strobes
+-----------
 
-In revision 1.2 ``beam_fire`` may be driven as a strobe of 1 to 4 cycles with
-``beam_zone`` held for the whole strobe. A fire is then a cycle ``c`` with
-``beam_fire`` high in which it was low in cycle ``c - 1``, and ``beam_zone`` is
-read in cycle ``c``. The later cycles of a strobe are not fires, so a held
-strobe opens, ends or skips one window, increments ``SKIP_COUNT`` once and sets
-the zone once. A one-cycle strobe behaves exactly as in release 1.1.
+``beam_fire`` may be driven as a strobe of 1 to 4 cycles with ``beam_zone``
+held for the whole strobe. Only the strobe's first cycle is a fire (section
+3.1), so a held strobe opens, ends or skips one window, increments
+``SKIP_COUNT`` once and sets the zone once. A one-cycle strobe behaves exactly
+as in release 1.1, which took every cycle with ``beam_fire`` high as a fire.
 
 Two strobes give two fires when at least one cycle with ``beam_fire`` low lies
 between them, so the shortest spacing of two fires is 2 cycles. Strobes with
@@ -217,13 +216,18 @@ unmapped, when it is a kernel access during BIST (section 5.2), or when the core
 is reset while it is open (section 6.2). Such a transfer returns 0 in bits 30:0.
 A register write takes effect in the core before ``reg_ack`` rises, and
 ``reg_ack`` rises at most 4 clk_reg cycles after the core has completed the
-access.
+access. Apart from the waits of sections 6.2 and 6.3, a transfer other than a
+kernel access is answered within 11 clk_reg cycles after ``reg_req`` rises, and
+within 8 once ``rst_core_n`` has been high for 8 clk_reg cycles. In test mode
+these bounds are 39 and 23 clk_core cycles, the second once ``rst_core_n`` has
+been high for 20 cycles.
 
 4.2 Address map
 ---------------
 
 Table 2 gives the address map. Bits that no field of a register covers are
-ignored on write and read as 0. No register has a field above bit 11 of the
+ignored on write and read as 0. A write to a read-only register or field is
+answered normally and has no effect. No register has a field above bit 11 of the
 write data, so ``reg_wdata[31:12]`` is ignored by every write.
 
 .. table:: Table 2. Register map
@@ -269,7 +273,9 @@ its end.
 ``STATUS.off_grid`` is set by every off-grid word and is cleared by writing 1.
 When a write of 1 and a new off-grid word meet in one cycle, the flag stays set.
 ``SKIP_COUNT`` counts skipped fires and stops at 0xFFFF. When a clearing write
-and a skipped fire meet in one cycle, the count is 0 after the write.
+and a skipped fire meet in one cycle, the count is 0 after the write. A read
+shows every off-grid word and every skipped fire presented at the pins before
+``reg_req`` rises, unless a later write cleared it.
 
 4.5 Kernel access
 -----------------
@@ -290,21 +296,22 @@ seen by every word whose slot starts after ``reg_ack`` rises.
 -------
 
 Writing 1 to ``CTRL.bist_start`` starts a March C- test of every macro on both
-ports, which takes between 5,200 and 5,500 clk_core cycles. ``STATUS.bist_busy`` and
-``CTRL[1]`` read 1 from the write until the test has ended. At the end
-``STATUS.bist_done`` is set and ``BIST_FAIL`` holds one bit for each macro that
-returned a wrong word, cleared at the start. A write of 1 to ``bist_start``
-while BIST runs has no effect.
+ports, which takes 5,192 clk_core cycles. ``STATUS.bist_busy`` and ``CTRL[1]``
+read 1 from the write until the test has ended. A start clears
+``STATUS.bist_done`` and ``BIST_FAIL``. At the end ``STATUS.bist_done`` is set
+and ``BIST_FAIL`` holds one bit for each macro that returned a wrong word. A
+write of 1 to ``bist_start`` while BIST runs has no effect.
 
 5.2 BIST against traffic
 ------------------------
 
 From the BIST start write until 32 cycles after ``bist_busy`` falls, every word
 is marked invalid. It still occupies its slot, but it gives no output, it is not
-a calibration word, and its samples read as 0 in every tap window. A kernel
-access that starts while ``bist_busy`` is 1 ends with the error flag and has no
-effect. BIST overwrites the kernels: after it every coefficient is 0. The slot
-grid, the zone and windows run on as before.
+a calibration word, and its samples read as 0 in every tap window. A marked word
+sets the grid when it is the first since the core reset. A kernel access that
+starts while ``bist_busy`` is 1 ends with the error flag, has no effect and is
+never pending. BIST overwrites the kernels: after it every coefficient is 0. The
+slot grid, the zone and windows run on as before.
 
 6 Resets
 ========
@@ -371,10 +378,11 @@ either order.
 
 With ``test_mode`` high the clk_reg domain is clocked by ``clk_core``, and both
 resets reach their registers directly from the pins, bypassing the
-synchronizers. Both resets are then synchronous inputs on the rising edge of
-``clk_core``, like ``scan_in``. Every flip-flop is on one of eight scan chains, which shift on
-``clk_core`` while ``scan_en`` is high, from ``scan_in[i]`` to ``scan_out[i]``.
-Scan chain ``2g+i`` passes through chain ``i`` of group ``g``.
+synchronizers. A low reset pin then clears its registers at once, and both pins
+must change with the timing of ``scan_in``. Every flip-flop is on one of eight
+scan chains, which shift on ``clk_core`` while ``scan_en`` is high, from
+``scan_in[i]`` to ``scan_out[i]``. Scan chain ``2g+i`` passes through chain
+``i`` of group ``g``.
 
 8 Requests that meet
 ====================

@@ -1093,7 +1093,7 @@ release 1.2's. The grade carries revision 1.2's fire rule in RTL
    Latency, adc pins to cor pins    15 cycles, fixed         16 cycles, fixed
    LMS visibility                   slot t read by t+3       slot t read by t+3
    Partition reset                  top register, 1.5 ns     own register at the pin
-   Fire rule                        level (revision: edge)   edge, in RTL
+   Fire rule                        first cycle of a strobe  the same, in RTL
    ================================ ======================== ========================
 
 11.2 Pipeline
