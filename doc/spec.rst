@@ -195,7 +195,7 @@ accesses over a pipelined register bus through the slices, and kernel accesses
 as ``krn_*`` transfers to the addressed group.
 
 The core-ready flag is low from a core reset until the core has seen the
-internal request low. While it is low, the front end ends an open transfer with
+internal request low for 16 cycles. While it is low, the front end ends an open transfer with
 ``reg_ack`` and the error flag and starts no new one. The front end's
 synchronizers have no reset, so after a port reset they still show an access that
 the core is completing, and the front end waits for it.
