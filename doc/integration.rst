@@ -459,7 +459,8 @@ to 4 cycles and hold ``beam_zone`` through each. A fire is a cycle with
 ``beam_fire`` high after a cycle with it low, and ``beam_zone`` is read in that
 cycle. Two strobes need one low cycle between them to give two fires, and a
 strobe that is high when the core leaves reset gives one fire, in the first
-cycle out of reset. The Atikokan-XTC Interface gives the rule in section 3.5.
+cycle out of reset. The Atikokan-XTC Interface gives the rule in sections 3.1
+and 3.5.
 A one-cycle strobe behaves as in release 1.1.
 
 The change is made in metal on the release 1.1 top. Ports, pins, the outline,

@@ -990,8 +990,8 @@ core outside the partitions.
 Revision 1.2 changes how the sequencer reads ``beam_fire``, in metal alone on
 the routed release 1.1 top. The beam-scan controller drives the pin as a
 strobe of 1 to 4 cycles, and a fire is now the strobe's first cycle (the
-Atikokan-XTC Interface, section 3.5). The partition and every base layer of
-the top are those of release 1.1.
+Atikokan-XTC Interface, sections 3.1 and 3.5). The partition and every base
+layer of the top are those of release 1.1.
 
 10.1 Logic
 ----------

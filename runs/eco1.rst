@@ -9,7 +9,7 @@ Revision 1.2
 
 Revision 1.2 makes ``beam_fire`` act on its rising edge, in metal alone on
 the routed release 1.1 top. The rule is given in the Atikokan-XTC Interface,
-section 3.5, and the logic, spare cells and test cost in the Atikokan-XTC
+sections 3.1 and 3.5, and the logic, spare cells and test cost in the Atikokan-XTC
 Specification, section 10. This record gives the patch, the stage that
 applies it, the sign-off runs and the masks that change.
 

@@ -158,7 +158,7 @@ mutants run in its sign-off runs, which CI's time leaves out.
 
 Release 1.2 is commit 1c47b82. A fire is now a cycle with `beam_fire` high
 after a cycle with it low, and `beam_zone` is read in that cycle
-(Atikokan-XTC Interface, section 3.5). The change is the sequencer patch in
+(Atikokan-XTC Interface, sections 3.1 and 3.5). The change is the sequencer patch in
 `eco/`, made on the routed release 1.1 top with a flop, an inverter and a
 NOR2 of spare cluster `spare_03`. No cell is added or moved, every base layer
 is that of release 1.1, and the partition is not touched. The run record

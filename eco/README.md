@@ -21,9 +21,9 @@ before, and `beam_zone` is read in that cycle. The core reads the pin as low
 while it is in reset, so a strobe that is already high when the core leaves
 reset gives one fire, in the first cycle after reset. Two strobes give two
 fires when at least one cycle with `beam_fire` low lies between them. Every
-other rule of the Interface, section 3.1, is unchanged, and a one-cycle
-strobe behaves exactly as in release 1.1. The Interface, section 3.5, gives
-the rule for users.
+other rule of the Interface, section 3.1, is that of release 1.1, and a
+one-cycle strobe behaves exactly as in release 1.1. The Interface, sections
+3.1 and 3.5, gives the rule for users.
 
 ## Change
 
