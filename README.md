@@ -354,8 +354,9 @@ on both levels, and the project's own checks with their deliberate bad inputs
 (macro-pin resets, four-state reset, floorplan targets, spare clusters and
 their use, scan chain trace and shift, spares and skipped flops in the
 chains, TopMetal2 spacing, mask change list). From a clean checkout at commit
-158f44f it took 24 minutes on this machine, which other runs shared at the
-time; release 1.2's alone took 19 minutes at d1db21b on an idle machine.
+2ca3f1d, with an empty HOME and no other run on the machine, it took 19
+minutes 14 seconds; the three mutant draws of `xtc_top`, its revision and
+`xtc_group` take about 10 minutes of that.
 
     make signoff                   # both levels to GDS, signoff on each, the own scripts, revision 1.2
     make handoff                   # hand-off views and manifests of both levels
