@@ -62,6 +62,12 @@ set plan(sram_master)       RM_IHPSG13_2P_256x32_c2_bm_bist
 set plan(sram_count)        5
 set plan(halo_pin_um)       15.0
 set plan(halo_side_um)      5.0
+# Macros that stand back to back keep this far apart. The SRAM's NWell
+# reaches its edges, and on the edge away from its pins its Metal2 comes
+# within 0.03 um of the edge, so two abutting macros break the kit's NW.b
+# (0.62 um) and M2.b (0.21 um). 1.26 um is three pitches of the horizontal
+# tracks, so a mirrored macro's pins keep their place against the tracks.
+set plan(macro_pair_gap_um) 1.26
 set plan(group_margin_um)   10.08
 
 # Top regions

@@ -108,13 +108,14 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ============================================================================
 
 # Macros stand in name order from the south, centred across the core. Pairs
-# stand back to back, the southern one with its pins south (R0) and the
-# northern one with its pins north (MX), so that every logic gap faces pins.
-# An odd last macro faces the north edge.
+# stand back to back, a pair gap apart, the southern one with its pins south
+# (R0) and the northern one with its pins north (MX), so that every logic gap
+# faces pins. An odd last macro faces the north edge.
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 set count  [llength $macros]
 set gaps   [expr {($count + 1) / 2 + 1}]
-set gap_h  [expr {floor(($core_h - $count * $macro_h) / $gaps / $row_h) * $row_h}]
+set pair_gap [expr {[um $plan(macro_pair_gap_um)] / double($dbu)}]
+set gap_h  [expr {floor(($core_h - $count * $macro_h - ($count / 2) * $pair_gap) / $gaps / $row_h) * $row_h}]
 if {$gap_h < 2 * $plan(halo_pin_um) + 4 * $row_h} {
     error "floorplan: logic gaps of $gap_h um cannot hold the pin halos"
 }
@@ -132,7 +133,9 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %s at %.2f %.2f %s" [$inst getName] $macro_x $y $orient]
     set y [expr {$y + $macro_h}]
-    if {$index % 2 == 1} {
+    if {$index % 2 == 0} {
+        set y [expr {$y + $pair_gap}]
+    } else {
         set y [expr {$margin_y + [snap [expr {$y + $gap_h - $margin_y}] $row_h]}]
     }
     incr index
