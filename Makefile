@@ -106,7 +106,7 @@ signoff-top: $(TOP)/final.gds $(GROUP)/views/xtc_group.lef
 SIGNOFF_SCRIPTS := check-final-group check-final-top check-scan check-scan-bad check-scan-spare-bad check-scan-unchained-bad \
     check-macro-reset check-macro-reset-bad check-xstate check-xstate-bad check-floorplan-bad check-spares-bad check-spares-used-bad \
     check-flat-timing check-flat-timing-bad check-flat-ir check-flat-ir-bad check-clock-tree check-clock-tree-bad \
-    check-tm2-top check-tm2-bad
+    check-tm2-top check-tm2-bad check-macro-drc-group check-macro-drc-top check-macro-drc-bad
 
 signoff-scripts:
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_GROUP_DB=$(GROUP)/eco.odb SCAN_TOP_DB=$(TOP)/eco.odb
@@ -119,7 +119,7 @@ signoff-scripts:
 # own folders (make GRADE=150). The scripts' bad cases test the scripts,
 # not a layout, and run with release 1.2's.
 GRADE_SCRIPTS := check-final-group check-final-top check-scan check-macro-reset check-xstate \
-    check-flat-timing check-flat-ir check-clock-tree check-tm2-top
+    check-flat-timing check-flat-ir check-clock-tree check-tm2-top check-macro-drc-group check-macro-drc-top
 
 .PHONY: signoff-150 grade-scripts products
 signoff-150:

@@ -89,11 +89,11 @@ ci-eco1: $(ECO_RTL)
 
 ECO_CHECKS := $(ECO)/checks
 
-# The floorplan, spare, scan, flat timing, flat IR and macro-pin checks of
-# release 1.1, read on the patched top with the release 1.1 partition, and
-# the mask change list
+# The floorplan, spare, scan, flat timing, flat IR, macro-pin and SRAM-edge
+# DRC checks of release 1.1, read on the patched top with the release 1.1
+# partition, and the mask change list
 ECO_SCRIPTS := check-final-eco1 check-scan check-scan-spare-bad check-scan-unchained-bad check-spares-used-bad \
-    check-flat-timing check-flat-ir check-macro-reset eco-masks check-masks
+    check-flat-timing check-flat-ir check-macro-reset check-macro-drc-top eco-masks check-masks
 
 ECO_SCRIPT_SETTINGS = CHECKS=$(ECO_CHECKS) SCAN=$(ECO)/scan \
     SCAN_GROUP_DB=$(GROUP)/eco.odb SCAN_TOP_DB=$(ECO)/eco.odb \
@@ -101,7 +101,7 @@ ECO_SCRIPT_SETTINGS = CHECKS=$(ECO_CHECKS) SCAN=$(ECO)/scan \
     SPARES_USED_DB=$(ECO)/eco.odb SPARES_USED_LEVEL=xtc_top \
     FLAT_TOP_NETLIST=$(ECO)/eco.v FLAT_TOP_SPEF=$(ECO)/eco_CORNER.spef \
     FLAT_TOP_DB=$(ECO)/eco.odb FLAT_TOP_REPORT=$(SIGNOFF_OUT)/xtc_top_eco1/report.json FLAT_IR_MAPS=$(ECO)/ir_maps \
-    MACRO_NETLIST=$(ECO_CHECKS)/flat.v MACRO_DESIGN=xtc_top
+    MACRO_NETLIST=$(ECO_CHECKS)/flat.v MACRO_DESIGN=xtc_top MACRO_DRC_TOP_GDS=$(ECO)/final.gds
 
 .PHONY: signoff-eco1-scripts check-final-eco1
 signoff-eco1-scripts: $(ECO_CHECKS)/flat.v

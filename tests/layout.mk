@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 #  layout.mk
-#  TopMetal2 spacing and SRAM clock branch of the layouts
+#  TopMetal2 spacing, the SRAMs' edges and SRAM clock branch of the layouts
 # ----------------------------------------------------------------------------
 
 CHECKS         ?= build/checks
@@ -34,6 +34,45 @@ check-tm2-bad: tests/cases/tm2_spacing_bad.py tests/tm2_spacing.py
 	cat $(CHECKS)/tm2_bad.log
 	grep -q "^TM2.bR 3.000 um apart over 100.000 um at (0.000, 10.000)" $(CHECKS)/tm2_bad.log
 	grep -qx "CHECK FAIL tm2_spacing 1" $(CHECKS)/tm2_bad.log
+
+# ============================================================================
+#  The kit's decks on the SRAMs' edges
+# ============================================================================
+
+# The command's DRC holds the kit's SRAMs as black boxes, so this check cuts
+# the band along every SRAM edge out of a GDS and runs the kit's main deck
+# and its extra rules on it.
+MACRO_DRC_MASTER    := $(shell sed -n 's/^set plan(sram_master) *//p' flow/plan.tcl)
+MACRO_DRC_GROUP_GDS ?= $(GROUP)/final.gds
+MACRO_DRC_TOP_GDS   ?= $(TOP)/final.gds
+MACRO_DRC_JOBS      ?= 8
+
+.PHONY: check-macro-drc check-macro-drc-group check-macro-drc-top check-macro-drc-bad
+check-macro-drc: check-macro-drc-group check-macro-drc-top check-macro-drc-bad
+
+# $(1) layout, $(2) SRAM instances, $(3) folder
+define macro_drc
+	@mkdir -p $(3)
+	$(KLAYOUT_PYTHON) tests/macro_drc.py $(1) --master $(MACRO_DRC_MASTER) --macros $(2) --out $(3) \
+	    --jobs $(MACRO_DRC_JOBS) > $(3).log 2>&1; status=$$?; cat $(3).log; exit $$status
+endef
+
+check-macro-drc-group: $(MACRO_DRC_GROUP_GDS) tests/macro_drc.py
+	$(call macro_drc,$(MACRO_DRC_GROUP_GDS),5,$(CHECKS)/macro_drc_group)
+
+check-macro-drc-top: $(MACRO_DRC_TOP_GDS) tests/macro_drc.py
+	$(call macro_drc,$(MACRO_DRC_TOP_GDS),20,$(CHECKS)/macro_drc_top)
+
+# Bad input: two SRAMs back to back with no gap
+check-macro-drc-bad: tests/cases/macro_drc_bad.py tests/macro_drc.py
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) tests/cases/macro_drc_bad.py $(CHECKS)/macro_drc_bad.gds
+	! $(KLAYOUT_PYTHON) tests/macro_drc.py $(CHECKS)/macro_drc_bad.gds --master $(MACRO_DRC_MASTER) --macros 2 \
+	    --out $(CHECKS)/macro_drc_bad --jobs $(MACRO_DRC_JOBS) > $(CHECKS)/macro_drc_bad.log 2>&1
+	cat $(CHECKS)/macro_drc_bad.log
+	grep -q "^NW.b main [0-9]* at .*136.970" $(CHECKS)/macro_drc_bad.log
+	grep -q "^M2.b main [0-9]* at .*136.970" $(CHECKS)/macro_drc_bad.log
+	grep -qx "CHECK FAIL macro_drc [0-9]*" $(CHECKS)/macro_drc_bad.log
 
 # ============================================================================
 #  SRAM clock branch

@@ -5,10 +5,11 @@
 
 import argparse
 import math
-import os
 import sys
 
 import klayout.db as db
+
+import gds_layout
 
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
@@ -23,24 +24,14 @@ SHOWN     = 10
 
 
 def unchecked(message):
-    print("FAIL " + message)
-    print("CHECK FAIL tm2_spacing unchecked")
-    sys.exit(1)
+    gds_layout.unchecked("tm2_spacing", message)
 
 
 # ============================================================================
 #  Layout
 # ============================================================================
 
-if not os.path.isfile(arguments.gds):
-    unchecked("no layout %s" % arguments.gds)
-
-layout = db.Layout()
-layout.read(arguments.gds)
-tops = layout.top_cells()
-if len(tops) != 1:
-    unchecked("%d top cells in %s" % (len(tops), arguments.gds))
-top = tops[0]
+layout, top = gds_layout.read_top("tm2_spacing", arguments.gds)
 dbu = layout.dbu
 
 layer = layout.find_layer(*TOPMETAL2)
