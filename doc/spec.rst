@@ -550,10 +550,11 @@ t-signoff-7 the largest load on any pin of the top is 283 fF.
 
 Inside a group the five macros are stacked north to south, unmirrored or
 mirrored about the x axis so that their pin edges face logic channels. The
-two macros of a pair stand back to back 1.26 um apart: the SRAM's NWell
+two macros of a pair stand back to back 1.90 um apart: the SRAM's NWell
 reaches its edges, and on the edge away from its pins its Metal2 comes within
 0.03 um of the edge, so abutting macros break the kit's NW.b (0.62 um) and
-M2.b (0.21 um). The gap is three pitches of the horizontal tracks. Each
+M2.b (0.21 um), and sign-off reads the two NWells as different nets, which
+NW.b1 holds 1.8 um apart. Each
 channel holds the read and write registers of the macros beside it and the
 multipliers whose coefficients those macros hold. The tap windows sit at the
 south edge beside the sample pins, and the accumulators and output registers at

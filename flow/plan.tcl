@@ -65,9 +65,10 @@ set plan(halo_side_um)      5.0
 # Macros that stand back to back keep this far apart. The SRAM's NWell
 # reaches its edges, and on the edge away from its pins its Metal2 comes
 # within 0.03 um of the edge, so two abutting macros break the kit's NW.b
-# (0.62 um) and M2.b (0.21 um). 1.26 um is three pitches of the horizontal
-# tracks, so a mirrored macro's pins keep their place against the tracks.
-set plan(macro_pair_gap_um) 1.26
+# (0.62 um) and M2.b (0.21 um). The command's DRC reads the two NWells as
+# different nets, for which NW.b1 wants 1.8 um of PWell between them. Under
+# 2.0 um, macros 2 and 4 keep the rows that they have without the gap.
+set plan(macro_pair_gap_um) 1.90
 set plan(group_margin_um)   10.08
 
 # Top regions
