@@ -97,9 +97,15 @@ repair_routed
 
 # Diodes and layer changes load the nets that they touch, so timing is
 # repaired once more and any antenna that the repair uncovers is mended.
-repair_diodes 0 -iterations 5 -ratio_margin 30
+# The partition mends with diodes alone: after its layer-change jumpers,
+# repair_antennas stopped with GRT-0228 (an edge usage of 65535) as it
+# rerouted the nets of its diodes, both with jumpers and diodes in one call
+# and in two (g-route-20, g-grt-21), and with diodes alone it ended with no
+# antenna left (g-route-22).
+set antenna_repair [expr {$level eq "xtc_group" ? "-diode_only" : ""}]
+repair_diodes 0 -iterations 5 -ratio_margin 30 {*}$antenna_repair
 repair_routed
-repair_diodes 0 -iterations 5 -ratio_margin 30
+repair_diodes 0 -iterations 5 -ratio_margin 30 {*}$antenna_repair
 check_placement -verbose
 check_antennas -report_file $out/grt_antenna.rpt
 global_connect
