@@ -15,7 +15,8 @@ source [file join [file dirname [info script]] macro_clock.tcl]
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
 set to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set design_repair [expr {$to ne "eco"}]
+# The closing rounds, eco_func and the last one, eco, add no net
+set design_repair [expr {$to ni {eco_func eco}}]
 puts "eco: round $to from $from in mode $mode"
 
 set ::clock_tree_built 1
@@ -64,8 +65,8 @@ global_route -start_incremental
 # Unchanged nets keep their extracted parasitics, but a net that the repair
 # builds has no wire in its estimate, because estimates and extracted
 # parasitics cannot be mixed in one run (EST-0104). Design rules are
-# therefore repaired in every round but the last, so that each later round
-# sees the new buffers' wires: after one round a band net still drove
+# therefore repaired in every round but the closing ones, so that each later
+# round sees the new buffers' wires: after one round a band net still drove
 # 1.26 pF (t-eco-3). The smallest buffer is kept out, because on routed
 # loads of up to 0.16 pF sg13g2_buf_1 cost 0.46 ns. Setup is repaired by
 # resizing and pin swaps alone, which keep every net. Rerouting the changed

@@ -18,7 +18,13 @@ endef
 #  Stages of one level
 # ============================================================================
 
-# $(1) build folder, $(2) constraints
+# The ECO rounds repair func, then shift, then func again, each from the
+# extraction of the one before. The last round, eco, resizes and swaps pins
+# and adds no net. In the partition a func round of that kind, eco_func,
+# comes before it: after the third round's reroute one path was left at
+# -0.061 ns of setup (g-route-22).
+# $(1) build folder, $(2) constraints, $(3) the round after shift: eco, or
+# eco_func for a fourth round
 define late_stages
 $(1)/cts.stamp: $(1)/placed.odb $(SETUP) flow/cts.tcl flow/macro_clock.tcl $(2) FORCE
 	$$(stamp)
@@ -45,7 +51,8 @@ $(1)/eco.stamp: $(1)/final.odb $(SETUP) flow/eco.tcl flow/macro_clock.tcl $(2) F
 $(1)/eco.odb $(1)/eco.def $(1)/eco.v &: $(1)/eco.stamp
 	$$(call route_run,eco_first,env ECO_FROM=final ECO_TO=eco_first ECO_MODE=func $$(OPENROAD) flow/eco.tcl)
 	$$(call route_run,eco_shift,env ECO_FROM=eco_first ECO_TO=eco_shift ECO_MODE=shift $$(OPENROAD) flow/eco.tcl)
-	$$(call route_run,eco,env ECO_FROM=eco_shift ECO_TO=eco ECO_MODE=func $$(OPENROAD) flow/eco.tcl)
+	$$(call route_run,$(3),env ECO_FROM=eco_shift ECO_TO=$(3) ECO_MODE=func $$(OPENROAD) flow/eco.tcl)
+	$(if $(filter eco_func,$(3)),$$(call route_run,eco,env ECO_FROM=eco_func ECO_TO=eco ECO_MODE=func $$(OPENROAD) flow/eco.tcl))
 
 $(1)/gds.stamp: $(1)/eco.def flow/stream.py FORCE
 	$$(stamp)
@@ -53,8 +60,8 @@ $(1)/final.gds: $(1)/gds.stamp
 	$$(call run,gds,$$(KLAYOUT) -r flow/stream.py)
 endef
 
-$(eval $(call late_stages,$(GROUP),$(GROUP_SDC)))
-$(eval $(call late_stages,$(TOP),$(TOP_SDC)))
+$(eval $(call late_stages,$(GROUP),$(GROUP_SDC),eco_func))
+$(eval $(call late_stages,$(TOP),$(TOP_SDC),eco))
 
 # The top streams the partition's routed layout into its own
 $(TOP)/gds.stamp: $(GROUP)/final.gds
