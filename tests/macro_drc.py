@@ -99,6 +99,8 @@ cuts    = [bands(box, REACH + MARGIN) for box in boxes]
 #  Cuts
 # ============================================================================
 
+# The decks take a report path as relative to their input's folder
+arguments.out = os.path.abspath(arguments.out)
 os.makedirs(arguments.out, exist_ok=True)
 
 pieces = layout.multi_clip(top.cell_index(), [cut.to_itype(layout.dbu) for four in cuts for cut in four])
