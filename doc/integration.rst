@@ -319,25 +319,27 @@ taken on other files than those handed off. Table 10 lists the views.
    Manifest                every file of the level's set
    ======================= ======================================= ===================
 
-The figures in these notes come from the final run of Table 11, which ran
-``make -j2 signoff`` from an empty build at commit 039ba43. It built both
-levels from RTL to GDS, ran sign-off on each, and ran the project's own
-scripts on the same layouts. In that run the scan chain trace failed on the
-partition's 28 spare flops, which it counted as flops on no chain, so the
-top's trace and the shift simulation did not run and make ended with an
-error. Every other script passed. Commit 709fcd5 changes only the trace,
-which now counts the spare flops apart and requires each to be a plain flop.
-The project's scripts were then run again on the same layouts, and all of
-them passed.
+The views to hand off are those of the runs of Table 11, built at commit
+1ef4af5. In their layouts the two SRAMs of each pair in every partition stand
+1.90 um apart. The layouts of all earlier runs, among them release 1.1's
+(g-route-17, t-eco-10) and revision 1.2's (e-stage-3), have the two SRAMs of
+each pair abutting, which breaks NW.b and M2.b of the kit's main deck; they
+are superseded. The figures elsewhere in these notes that name g-signoff-15,
+t-signoff-7, g-route-17 or t-eco-10 were measured on those layouts and have
+not been measured again. Table 11 gives the main figures of the new runs.
 
-.. table:: Table 11. Runs behind the figures
+.. table:: Table 11. Runs behind the views
 
-   ========= ===================== ============= ========== ==========================
-   Level     Layout                Sign-off      Commit     Outcome
-   ========= ===================== ============= ========== ==========================
-   xtc_group g-route-17            g-signoff-15  039ba43    SIGNOFF PASS, 29 checks
-   xtc_top   t-route-10, t-eco-10  t-signoff-7   039ba43    SIGNOFF PASS, 30 checks
-   ========= ===================== ============= ========== ==========================
+   ========= ======================== ============= ========== ===================================
+   Level     Layout                   Sign-off      Commit     Outcome
+   ========= ======================== ============= ========== ===================================
+   xtc_group g-route-22               g-signoff-19  1ef4af5    SIGNOFF PASS, 29 checks; setup
+                                                               +0.145 ns, hold +0.080 ns, 89.24 mW
+   xtc_top   t-route-14, t-eco-14     t-signoff-9   1ef4af5    SIGNOFF PASS, 30 checks; setup
+                                                               +0.209 ns, hold +0.102 ns, 389.72 mW
+   revision  e-stage-4                e-signoff-5   0c40a5d    SIGNOFF PASS, 31 checks; setup
+                                                               +0.209 ns, hold +0.070 ns
+   ========= ======================== ============= ========== ===================================
 
 8 Figures that rest on estimates
 ================================
@@ -369,9 +371,8 @@ on scaled parasitics, and marks each as an estimate.
 9 Known limits
 ==============
 
-The final run closed every miss of the earlier runs, the scan checks in the
-second run of section 7. Table 13 lists the limits that remain on what its
-checks cover.
+Table 13 lists the limits that remain on what the checks of the runs of
+Table 11 cover, and the one own check that those layouts miss.
 
 .. table:: Table 13. Known limits
 
@@ -401,7 +402,16 @@ checks cover.
                                       gate area
    Top DRC and LVS                    the partitions are black boxes, checked at   t-signoff-7
                                       their own level
-   Partition DRC and LVS              the SRAM is the kit's black box              g-signoff-15
+   Partition DRC and LVS              the SRAM is the kit's black box. The own     g-signoff-15,
+                                      SRAM-edge check runs the kit's main deck     g-signoff-19
+                                      and extra rules on a 10 um band along
+                                      each edge of every SRAM, at both levels
+                                      and in the revision, and on nothing
+                                      further inside the SRAM
+   Top fence utilization              the floorplan check allows each fence of     t-eco-14,
+                                      the top its starting target of 0.54 plus     e-stage-4
+                                      0.12; the slot grid's fence has grown from
+                                      0.531 to 0.663, a miss of the own check
    Metal density                      not checked at either level                  t-signoff-7,
                                                                                    g-signoff-15
    Scan test                          test mode is timed at 20 MHz only, so        t-eco-10

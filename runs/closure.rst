@@ -582,3 +582,139 @@ four-state reset, flat timing in both modes at both corners, flat IR per
 rail and at clock-tree cells, the clock report, TopMetal2 spacing, the
 floorplan and utilization targets of both routed levels, and DR7. Each was
 seen to fail on its bad input in the same run.
+
+16 SRAM pairs a gap apart
+=========================
+
+The two SRAMs of each pair in the partition stood back to back with no gap,
+macros 0 and 1 at y = 239.03 um and macros 2 and 3 at y = 605.69 um. The kit's
+SRAM draws NWell to all four of its edges, and along the edge away from its
+pins its Metal2 comes within 0.03 um of the edge (the GDS of
+``RM_IHPSG13_2P_256x32_c2_bm_bist``, read with KLayout). Two such SRAMs
+back to back break NW.b (NWell space or notch, 0.62 um) and M2.b (Metal2
+space, 0.21 um) of the kit's main deck along the whole seam. The layouts of
+every earlier run had these seams, at both levels and in revision 1.2. The
+command's DRC holds the kit's SRAMs as black boxes and did not report them.
+
+Probe runs on a cut of two SRAMs placed as the pairs are, with both of the
+kit's decks, not committed, gave the gap that the seam needs:
+
+.. table:: Table 11. Two SRAMs back to back, markers within 5 um of the seam
+
+   ========= =================== ==================
+   Gap       Main deck           Extra rules
+   ========= =================== ==================
+   0         NW.b 4, M2.b 1,034  none
+   0.5 um    NW.b 132            none
+   1.0 um    none                none
+   ========= =================== ==================
+
+The floorplan now stands the two SRAMs of a pair ``macro_pair_gap_um`` apart.
+At 1.26 um (g-route-19) the partition's own SRAM-edge check passed, but the
+command's DRC (g-signoff-17) failed NW.b1, 1.8 um of PWell between NWells of
+different nets, with 264 markers, all at y = 606.32 um, the middle of the gap
+between macros 2 and 3:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 1534 s
+         fail rule/NW.b1: 264 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1092.28, 606.32) in xtc_group, ...
+
+The command reads the two SRAMs' NWells as different nets. The own check,
+which runs the same deck on the flattened SRAMs, found no NW.b1 marker
+there; why the two readings differ was not examined. Every check of g-signoff-17 that ran before DRC
+passed; the run was stopped after its gate simulation, and the top of the
+same build (t-route-12) in its detailed route. The gap is now 1.90 um, which
+clears NW.b1 and stays under the 2.0 um beyond which macros 2 and 4 would
+move up a row. Macros 1 and 3 now stand at y = 240.93 and 607.59 um; macros
+0, 2 and 4 and the logic gaps are where they were.
+
+With 1.90 um the partition's global route stopped in the first antenna round
+(g-route-20). ``repair_antennas`` found 157 violations, put 158 layer-change
+jumpers on 116 nets, found 46 left, inserted 135 diodes and then stopped:
+
+::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (140, 88) usage=65535 limit=3400
+
+A usage of 65535 is an edge count taken below zero. With jumpers and diodes
+in two separate calls the stage stopped at the same place (g-grt-21). With
+diodes alone in both antenna rounds it ended with no antenna violation
+(g-route-22): 285 diodes, setup -0.040 ns and hold +0.077 ns on the global
+route's estimate. The top keeps jumpers and diodes.
+
+After the three ECO rounds of g-route-22 one path was left at -0.061 ns of
+setup in the flow's extraction, ``error_positive[1]`` to
+``port_b_data[64]``, and the command's slack check read the same
+(g-signoff-18, stopped after it):
+
+::
+
+   FAIL  slack        41 of 42 items passed, 574 s
+         fail setup/func/slow_1p08V_125C: -0.061342 ns (at least 0), error_positive[1]$_DFF_PN0_/Q to port_b_data[64]$_DFF_P_/D; 1 of 7007 endpoints miss, by 0.06134 ns in all
+
+The partition now has a fourth ECO round, ``eco_func``, between the shift
+round and the last one: a func round that resizes and swaps pins and adds no
+net, like the last. It brought the path to 0.000 ns in the flow's
+extraction, with hold +0.084 ns and 404,539 um2 of cells. The top, which had
+been built on the views of the three-round partition (t-route-13), was
+stopped in its detailed route and built again on the new views.
+
+Two stages of g-route-22 were not run by make from the committed scripts in
+one pass. Its global route ran as a copy of ``flow/route.tcl`` that also
+wrote the database before the antenna rounds, and its third ECO round ran
+under the name of the last round, ``eco``, before ``eco_func`` existed; its
+files were copied to the names of ``eco_func`` and the fourth round was run
+from them. Both differ from the committed scripts only in those names and
+that one extra write. The build of Table 12 is therefore not a clean run
+from an empty folder, and no clean run has been made since.
+
+The partition's and the top's runs of ``make -k -j2 signoff-levels``, the
+revision's of ``make -k signoff-revision`` and the partition's
+``signoff run --release`` (g-release-4) ended:
+
+::
+
+   SIGNOFF PASS xtc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS xtc_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS xtc_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Table 12 gives the runs of the build that the release now stands on, with
+the figures of the last layouts before the gap beside them.
+
+.. table:: Table 12. Sign-off with the SRAM pairs 1.90 um apart
+
+   ================================= ============== ==============
+   Figure                            g-signoff-16,  g-signoff-19,
+                                     t-signoff-8    t-signoff-9
+   ================================= ============== ==============
+   Setup, func, slow, partition      +0.180 ns      +0.145 ns
+   Setup, func, slow, top            +0.021 ns      +0.209 ns
+   Hold, fast, partition and top     +0.072 ns,     +0.080 ns,
+                                     +0.074 ns      +0.102 ns
+   Power virus, partition and top    89.45 mW,      89.24 mW,
+                                     390.42 mW      389.72 mW
+   IR per rail, top, 1.0 x           0.500%,        0.502%,
+                                     0.376%         0.403%
+   Placed cells, partition           404,484 um2    404,539 um2
+   Placed cells, top                 411,373 um2    410,887 um2
+   Verdicts                          PASS, PASS     PASS, PASS
+   ================================= ============== ==============
+
+The own SRAM-edge check (``make check-macro-drc-group check-macro-drc-top``)
+passed on the layouts of g-route-22 and t-eco-14: no marker of either deck
+touches the edge bands of the partition's 5 SRAMs (10 deck runs, 387 s at 5
+jobs) or of the top's 20 (40 runs, 1712 s at 4 jobs); the markers at the
+cuts' own borders, 18,193 and 48,969 in the partition, are not counted.
+Its bad case, two SRAMs back to back with no gap, failed with
+NW.b and M2.b markers at the seam, as the check should. On its first run
+under make it failed as unchecked on both, since the decks took its relative
+output folder as relative to their input's folder and wrote their reports
+elsewhere; the folder is now made absolute.
+
+Of the other own scripts on these layouts, every one passed but the
+floorplan check of the top and of the revision: the slot grid's fence grew
+from 0.531 of its area at the start to 0.663, over the 0.660 that the check
+allows (the target of 0.54 plus 0.12). That miss stands; it was not
+examined further in this build.

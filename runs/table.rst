@@ -153,6 +153,28 @@ reaches global or detailed routing. Table 1 lists the runs.
    e-release-2    xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      signoff run --release on e-stage-3 beside
                                                                                                     g-signoff-16: PASS, 32
    e-release-3    xtc_top   release  +0.021   0         +0.074   n/a      0     411,373    n/a      the same beside g-release-3: PASS, 32
+   g-route-19     xtc_group eco      n/a      n/a       n/a      n/a      0     n/a        n/a      SRAM pairs 1.26 um apart, where they abutted
+   g-signoff-17   xtc_group signoff  n/a      n/a       n/a      n/a      n/a   n/a        n/a      kit DRC fails NW.b1, 264 markers in the gap of
+                                                                                                    macros 2 and 3; stopped after gate simulation
+   t-route-12     xtc_top   route    n/a      n/a       n/a      n/a      n/a   n/a        n/a      on the views of g-route-19; stopped
+   g-route-20     xtc_group grt      n/a      n/a       n/a      n/a      n/a   n/a        n/a      SRAM pairs 1.90 um apart: GRT-0228 in
+                                                                                                    repair_antennas after jumpers
+   g-grt-21       xtc_group grt      n/a      n/a       n/a      n/a      n/a   n/a        n/a      jumpers and diodes in two calls: the same
+                                                                                                    GRT-0228
+   g-route-22     xtc_group grt      -0.040   -0.11     +0.077   n/a      n/a   402,793    24,135   antenna repair with diodes alone, 285 diodes
+   g-route-22     xtc_group eco      -0.061   -0.06     +0.084   0        0     404,522    24,242   three ECO rounds (c)
+   g-signoff-18   xtc_group signoff  -0.061   -0.06     n/a      n/a      n/a   404,522    n/a      slack fails on port_b_data[64]; stopped after
+                                                                                                    it
+   t-route-13     xtc_top   route    n/a      n/a       n/a      n/a      n/a   n/a        n/a      on the three-round views; stopped
+   g-route-22     xtc_group eco      0.000    0         +0.084   0        0     404,539    24,242   fourth ECO round, eco_func (c)
+   g-signoff-19   xtc_group signoff  +0.145   0         +0.080   n/a      0     404,539    n/a      SIGNOFF PASS, 29 checks
+   g-release-4    xtc_group release  +0.145   0         +0.080   n/a      0     404,539    n/a      signoff run --release on g-route-22: PASS, 30
+   t-route-14     xtc_top   route    0.000    0         -0.018   0        0     406,498    19,924   on the views of the four-round partition
+                                                                                                    (g-route-22)
+   t-eco-14       xtc_top   eco      0.000    0         +0.121   n/a      0     410,887    20,196   three ECO rounds (c)
+   t-signoff-9    xtc_top   signoff  +0.209   0         +0.102   n/a      0     410,887    n/a      SIGNOFF PASS, 30 checks
+   e-stage-4      xtc_top   eco1     0.000    0         +0.069   n/a      0     410,887    20,196   revision 1.2 on t-eco-14: 8 nets rerouted
+   e-signoff-5    xtc_top   signoff  +0.209   0         +0.070   n/a      0     410,887    n/a      SIGNOFF PASS, 31 checks, frozen among them
    s150-place     xtc_group placed   -0.334   -1.76     +0.155   n/a      n/a   368,964    22,234   study: release 1.2's RTL at 6.666 ns
    s150-place     xtc_top   placed   0.000    0         +0.089   n/a      n/a   368,027    17,719   study: release 1.2's RTL at 6.666 ns
    g150-place-1   xtc_group placed   -1.130   -4.69     +0.160   n/a      n/a   405,341    24,207   grade RTL, Kogge-Stone adders, density 0.60;
